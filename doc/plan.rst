@@ -1,0 +1,517 @@
+Molfetta-XPDR specification
+===========================
+
+Molfetta-XPDR is the receiver and coherent return path of a two-way carrier-phase
+ranging transponder for spacecraft flying in formation. One complex ADC stream
+(10-bit I and Q at 40 Msps) carries the signals of up to four partner spacecraft.
+Each partner is tracked by its own link channel, which closes a carrier-aided code
+loop through a loop unit shared by all links. One link is the return link: the chip
+regenerates its carrier at a set turnaround ratio, with its code and tones, and
+sends the result to a 10-bit I/Q DAC at 40 Msps. At every epoch the chip latches the
+phases of all received and local signals, differences them, resolves the wide-lane
+integer from a list of candidates, and leaves the results for the host, which reads
+them over SPI.
+
+The chip is built on IHP SG13G2 as a flat core in a 70-pad ring with seal ring and
+fill. The core clock is 115 MHz (8.695 ns).
+
+This document is the specification. Ports, the SPI frame, the register map and the
+result format are in the interface document (doc/interface.rst). The reference model
+in ``model/`` computes every value below bit for bit.
+
+Data flow
+---------
+
+Data flows west to east across the die:
+
+#. ``adc_capture`` registers I and Q at each rise of ``adc_clk``.
+#. ``adc_fifo`` (16 entries, Gray-coded pointers) moves each sample into the ``clk``
+   domain. At most one sample is read per core cycle.
+#. ``sample_bus`` numbers the samples, marks the epoch sample and broadcasts every
+   sample through one register copy per link and one for the return generator.
+#. Each ``link`` mixes the sample with its carrier and tone NCOs, correlates against
+   its PN code and dumps its correlators at the end of each integration period.
+#. ``loop_unit`` takes the dumps one at a time, runs the discriminators and loop
+   filters, and writes new rates to the link and, for the return link, to the return.
+#. ``return_gen`` produces one output sample for each input sample.
+#. ``dac_fifo`` moves the output samples back into the ``adc_clk`` domain, and
+   ``dac_out`` drives the DAC pads and forwards ``dac_clk``.
+#. ``phase_meas`` differences the latched phases at each epoch and scores the
+   candidates. ``reg_file`` and ``spi_slave`` give the host its registers and every
+   memory. ``mbist`` tests the seven SRAM macros.
+
+Normal operation
+----------------
+
+The host writes each link's settings, enables the links, and selects the return link.
+Every link then runs the same sample stream. After each integration period the loop
+unit updates the link's rates within 32 core cycles. The new rates are used from a
+fixed later sample, so the result does not depend on contention in the loop unit.
+At each epoch, from the PPS pin or an internal sample counter, the phase measurement
+scores 256 candidates per link, writes four result words per link and raises ``irq``.
+
+Sample numbering and the epoch
+------------------------------
+
+``sample_bus`` counts the samples that it reads from the ADC FIFO, modulo 2\ :sup:`16`,
+from 0 after the sample path leaves reset. The count travels with the sample as its
+index.
+
+An epoch request comes from the rising edge of ``pps`` (after a two-flop
+synchronizer) or from the internal epoch counter, as ``EPOCH_CTRL`` selects. The
+internal counter counts samples from 0 to ``EPOCH_PERIOD - 1`` and requests an epoch
+when it reaches ``EPOCH_PERIOD - 1``. The request marks the next sample that
+``sample_bus`` reads, and that sample is the epoch sample for every unit. A request
+that arrives while an earlier one waits for its sample is merged with it.
+
+NCO
+---
+
+Every NCO in the chip has the same form. The phase is a 32-bit fraction of a cycle
+and a 16-bit cycle count above it. On each sample the fraction gains the rate, modulo
+2\ :sup:`32`. The carry out of that sum is registered, and the cycle count adds the
+registered carry on the next sample, so the fraction accumulator stays a
+single-cycle loop.
+
+The state before the step of sample *k* is ``(cycles, carry, frac)``. Sample *k* is
+mixed with ``frac`` of that state. The step is then::
+
+    {carry_out, frac'} = frac + rate
+    cycles'            = cycles + carry
+    carry'             = carry_out
+
+The phase of an NCO at sample *k* is defined as ``{cycles + carry, frac}`` of the
+state before the step of sample *k*, 48 bits. Adding the pending carry keeps the
+latched pair consistent when the epoch sample falls in the cycle after a wrap.
+
+The return carrier NCO has a 62-bit fraction, so that the product of a 32-bit rate and
+the turnaround ratio is used in full (see Return generator). Its phase is reported
+as the cycle count and the upper 32 bits of the fraction.
+
+Sine and cosine table
+~~~~~~~~~~~~~~~~~~~~~
+
+Mixers and the return composite use the upper six bits *n* of the phase fraction::
+
+    cos_lut(n) = round(63 * cos(2 * pi * (n + 0.5) / 64))
+    sin_lut(n) = round(63 * sin(2 * pi * (n + 0.5) / 64))
+
+The values are 7-bit signed. ``scripts/gen_tables.py`` writes them into
+``rtl/xpdr_tables_pkg.sv``.
+
+Link
+----
+
+A link has a carrier NCO and mixer, a code NCO with a PN generator and early, prompt
+and late correlators, two tone NCOs with their mixers and prompt correlators, an
+integration timer, dump registers and a 512x64 dump SRAM. Every stage of the link
+pipeline is one core cycle and is enabled by the sample strobe, so a link accepts one
+sample per core cycle.
+
+Enable and start
+~~~~~~~~~~~~~~~~
+
+While ``LINK_CTRL.enable`` is 0 the link holds its NCOs, accumulators, timer and
+dump count at zero and accepts no sample. The first sample after ``enable`` is set
+starts period 0. Its rates are the initial rates from ``CARRIER_RATE_INIT``,
+``CODE_RATE_INIT``, ``TONE_A_RATE_INIT`` and ``TONE_B_RATE_INIT``, the LFSR is loaded
+with ``PN_SEED`` and the chip register with zeros.
+
+Mixers
+~~~~~~
+
+Each mixer turns the sample (``i``, ``q``, 10-bit signed) by minus the NCO phase.
+With ``c = cos_lut(n)`` and ``s = sin_lut(n)``::
+
+    bb_i = (i * c + q * s) >>> 6
+    bb_q = (q * c - i * s) >>> 6
+
+The products are registered before the sum. ``bb_i`` and ``bb_q`` are 11-bit signed
+(the shift is arithmetic, rounding toward minus infinity). The carrier mixer and both
+tone mixers take the raw sample, which makes twelve mixers on every sample with four
+links.
+
+Code NCO and PN generator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The code NCO counts half chips: its rate is the number of half chips per sample times
+2\ :sup:`32`, and its cycle count is a half-chip count. The PN generator is a 10-bit
+Fibonacci LFSR for x\ :sup:`10` + x\ :sup:`3` + 1 with output ``lfsr[0]``; a step
+shifts right and puts ``lfsr[0] ^ lfsr[3]`` into bit 9. A three-bit chip register
+holds early, prompt and late.
+
+On a sample whose state has ``carry = 1`` (a half-chip boundary was passed on the
+previous sample), after that sample is correlated:
+
+* the chip register shifts: ``late <= prompt``, ``prompt <= early``,
+  ``early <= lfsr[0]``;
+* if the half-chip count after this step is even, the LFSR steps.
+
+Early, prompt and late are therefore half a chip apart. A chip value of 0 means +1
+and 1 means -1.
+
+Correlators
+~~~~~~~~~~~
+
+Per sample, with the carrier mixer output ``bb`` and each chip as a sign::
+
+    early  += sign(early) * bb      prompt += sign(prompt) * bb      late += sign(late) * bb
+    tone_a += bb_tone_a             tone_b += bb_tone_b
+
+Each of the ten accumulators (I and Q of early, prompt, late, tone A and tone B) is
+28-bit signed. The longest period is 40,000 samples of at most 1,024 in magnitude,
+less than 2\ :sup:`26`, so no accumulator can overflow and none saturates.
+
+Integration and dumps
+~~~~~~~~~~~~~~~~~~~~~
+
+``INT_LEN`` is the number of samples in a period, 800 (20 us) to 40,000 (1 ms). A
+value outside that range is taken as it is written; values below 64 are undefined.
+After the last sample of a period is accumulated, the ten accumulators are copied to
+the dump registers and cleared, the dump count increments, and the link raises its
+dump strobe to the loop unit for one cycle. The prompt dump is written to the dump
+SRAM at address ``dump_count mod 512`` (before the increment) as::
+
+    word[63:36] = prompt_q     word[35:8] = prompt_i     word[7:0] = dump_count[7:0]
+
+The dump registers are behind their own clock gate, enabled only in the dump cycle.
+
+Rates and their apply sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop unit writes rates with an apply index: the index of the first sample of
+period *n* + 2, where *n* is the period of the dump. The link holds the new rates and
+uses them from the sample whose index equals the apply index. The write lands in
+a register that is not behind the sample-strobe clock gate, so a write in a cycle
+without a sample is kept. The loop needs at most a few hundred cycles even with all
+links dumping together, while a period is at least 800 samples (2,300 cycles), so
+the apply sample always lies ahead of the write.
+
+With ``LINK_CTRL.loop_closed`` at 0 the loop unit still computes the discriminators
+and residuals, but writes no rate, and the initial rates stay.
+
+Epoch latch
+~~~~~~~~~~~
+
+On the epoch sample the link latches the phases of its four NCOs (carrier, code, tone
+A, tone B) as defined under NCO, and its code state (code and tone NCO states
+including their pending carries, the LFSR and the chip register, all as before the
+step). These stay until the next epoch sample. A link that is disabled or in reset
+reports zeros.
+
+Loop unit
+---------
+
+The loop unit serves the links one dump at a time. A round-robin arbiter takes the
+lowest-numbered pending link after the last one served. A dump that waits while the
+loop unit is busy is kept; a second dump of the same link before the first is taken
+replaces it. Every computation below is done for each dump, whether or not the link's
+loop is closed.
+
+Latency budget from the dump strobe to the last rate register written, without
+contention:
+
+=========================================================  ======
+stage                                                      cycles
+=========================================================  ======
+arbiter and capture of the dump                            2
+CORDIC on prompt I and Q, two iterations a cycle;          9
+early and late envelopes and the divider in parallel
+carrier and code loop filters on one pipelined multiplier  7
+rate products: two tones, return carrier                   8
+register writes to the link and the return                 2
+spare                                                      4
+total                                                      32
+=========================================================  ======
+
+After the rates are written the CORDIC turns the tone A and tone B prompts into
+their residual angles, outside the latency path.
+
+CORDIC
+~~~~~~
+
+The carrier discriminator is the angle of (``prompt_i``, ``prompt_q``), computed by a
+vectoring CORDIC in units of 2\ :sup:`-16` cycle:
+
+#. Normalize: take the smallest shift *s* at which both ``x >>> s`` and ``y >>> s``
+   lie in [-2\ :sup:`17`, 2\ :sup:`17`), and use the shifted values.
+#. If x < 0, negate x and y and start with z = 0x8000; otherwise z = 0.
+#. For k = 0 to 15: if y >= 0 then ``x += y >>> k``, ``y -= x_old >>> k``,
+   ``z += atan_step(k)``; else ``x -= y >>> k``, ``y += x_old >>> k``,
+   ``z -= atan_step(k)``. x and y are 21-bit signed and z is 16 bits, modulo
+   2\ :sup:`16`.
+#. The angle is z as a 16-bit signed number.
+
+``atan_step(k) = round(atan(2^-k) / (2 pi) * 2^16)`` is in the same generated
+package as the sine table.
+
+Code discriminator
+~~~~~~~~~~~~~~~~~~
+
+The envelope of a correlator is ``max(|i|, |q|) + (min(|i|, |q|) >> 1)``, 29 bits.
+With ``E`` and ``L`` the early and late envelopes::
+
+    code_error = sign(E - L) * min(32767, floor(|E - L| * 2^15 / (E + L)))
+
+and 0 when ``E + L`` is 0. The divider returns two quotient bits a cycle for eight
+cycles.
+
+Loop filters
+~~~~~~~~~~~~
+
+All sums are modulo 2\ :sup:`32`; ``carrier_error`` is the CORDIC angle,
+``code_error`` the code discriminator, each 16-bit signed, and products of two 16-bit
+signed numbers are 32-bit signed::
+
+    carrier_int'  = carrier_int + CARRIER_KI * carrier_error
+    carrier_rate  = CARRIER_RATE_INIT + carrier_int' + CARRIER_KP * carrier_error
+    code_rate     = (carrier_rate * CODE_RATIO)[61:30] + CODE_K * code_error
+    tone_a_rate   = (carrier_rate * TONE_A_RATIO)[61:30]
+    tone_b_rate   = (carrier_rate * TONE_B_RATIO)[61:30]
+
+The ratio products are unsigned 32 by 32 bits. ``carrier_int`` is kept per link and
+cleared when the link is disabled or reset. When the link is the return link and the
+return is enabled, the return gets::
+
+    return_carrier_rate = carrier_rate * TURNAROUND     (the whole 64-bit product)
+    return_code_rate    = code_rate
+    return_tone_rates   = tone_a_rate, tone_b_rate
+
+with the same apply index as the link.
+
+Residuals
+~~~~~~~~~
+
+The loop unit keeps, per link, the last carrier error and the tone A and tone B
+residual angles (CORDIC on each tone's prompt I and Q). The phase measurement adds
+them to the latched NCO phases (see Phase measurement), because the NCO alone follows
+the carrier and would not show a delay of the tone itself.
+
+Return generator
+----------------
+
+The return generator has its own copy of the sample bus, two core cycles behind the
+links' copies, and produces one output sample for each input sample, whether or not
+the return is enabled. Its NCOs are a carrier NCO with a 62-bit fraction, a code NCO
+with LFSR and chip register, and two tone NCOs, all stepped as under NCO and Link.
+
+With the return disabled the NCOs hold and the output is zero. While enabled, each
+output sample is::
+
+    b      = (prompt ? -128 : 128) + (cos_lut(tone_a) >>> 1) + (cos_lut(tone_b) >>> 1)
+    dac_i  = (b * cos_lut(carrier)) >>> 5
+    dac_q  = (b * sin_lut(carrier)) >>> 5
+
+where each table index is the upper six bits of that NCO's fraction, and ``b`` is
+9-bit signed. The results are 10-bit signed.
+
+Rates from the loop unit are used from the sample whose index equals their apply
+index.
+
+Realignment. A write to ``RETURN_CTRL`` arms a realignment. On the next epoch sample
+the return loads its code NCO, LFSR, chip register and both tone NCOs from the code
+state that the selected link latched on that same sample, and steps from there. From
+then on its code and tones equal the link's prompt code and tones, because both use
+the same rates from the same samples. The carrier is not realigned; it stays coherent
+because its rate is the exact product and never rounded.
+
+The local phases for the phase measurement are the return's carrier, code, tone A and
+tone B phases, latched on the epoch sample like a link's.
+
+Turnaround delay
+~~~~~~~~~~~~~~~~
+
+``dac_fifo`` starts its reads exactly ``TURNAROUND_CYCLES`` = 12 ``adc_clk`` cycles
+after the first ADC FIFO write that follows a sample-path reset, counted in the
+``adc_clk`` domain, and then reads on every cycle. An empty FIFO at a read gives a
+zero sample and sets the sticky underflow bit. The delay from an ADC pin sample to
+its DAC pin sample is therefore the same after every reset, whatever the phase
+between the clocks. The worst path through both FIFOs and the return generator is
+about 8 cycles, so 12 leaves margin and keeps at most 6 entries in the DAC FIFO.
+
+Phase measurement
+-----------------
+
+Each epoch sample reaches ``phase_meas`` on its own copy of the bus. Sixteen core
+cycles later every unit has latched its phases for that sample, and the unit
+computes, per link::
+
+    rx_carrier = link carrier phase + (carrier_error << 16)
+    rx_tone_a  = link tone A phase  + (tone_a_residual << 16)
+    rx_tone_b  = link tone B phase  + (tone_b_residual << 16)
+    rx_code    = link code phase
+
+    d_carrier  = rx_carrier - local carrier
+    d_code     = rx_code    - local code
+    d_tone_a   = rx_tone_a  - local tone A
+    d_tone_b   = rx_tone_b  - local tone B
+    wide_lane  = d_tone_a - d_tone_b
+
+All values are 48 bits (16-bit cycles, 32-bit fraction) modulo 2\ :sup:`48`, and each
+residual is sign-extended before the shift. The code-derived range in wide-lane
+cycles is::
+
+    code_range = (d_code[47:16] * CODE_TO_WL)[55:24]
+
+signed 32 by 32 bits, Q16.16 of wide-lane cycles.
+
+Candidates and scores
+~~~~~~~~~~~~~~~~~~~~~
+
+Candidate SRAM A holds links 0 and 1, B links 2 and 3, 256 words each (link *k* at
+``(k mod 2) * 256``). A candidate word is ``{N[31:0], bias[31:0]}``, both signed,
+``bias`` in Q16.16 of wide-lane cycles. Its score is::
+
+    error = code_range - ((N << 16) + wide_lane[31:16] + bias)      (32-bit, modulo)
+    score = |error|                                                  (32-bit unsigned)
+
+The best candidate is the lowest score, the lowest index on a tie.
+
+The scorer reads one candidate per cycle. Links are scored in order 0 to
+``NUM_LINKS - 1`` back to back with no bubble, so each link takes exactly 256 cycles
+from its first read to its last, inclusive. The fill, from the epoch sample's
+arrival at ``phase_meas`` to the first candidate read, is fixed and is printed apart
+by the workload run.
+
+Results
+~~~~~~~
+
+Each link gives four result words, written to the 256x64 results SRAM as a ring at
+the result write pointer, which then advances by four:
+
+====  =================================================================
+word  contents
+====  =================================================================
+0     ``{epoch_count[15:0], 6'b0, link[1:0], best_index[7:0], best_score[31:0]}``
+1     ``{16'b0, d_carrier[47:0]}``
+2     ``{16'b0, d_code[47:0]}``
+3     ``{16'b0, wide_lane[47:0]}``
+====  =================================================================
+
+``epoch_count`` counts the epochs that were scored, from 0 after a measurement reset.
+When the last link's words are written, the results-ready flag rises and drives
+``irq`` until the host clears it. An epoch sample that arrives while a pass runs, or
+while MBIST runs, is not scored and sets the sticky epoch-overrun bit.
+
+Host access to the memories
+---------------------------
+
+The host reaches every SRAM through 32-bit windows (interface document). Each 64-bit
+word is two 32-bit halves, written with the macro's bit mask.
+
+* Candidate SRAMs, from the epoch's acceptance to the last candidate read of the
+  pass: a host read returns zero with the busy flag and sets the sticky
+  read-refused bit; a host write is dropped and sets the sticky write-refused bit.
+  The scorer is never stalled. Outside a pass, host access works normally.
+* Dump SRAMs and the results SRAM: the unit's write wins a collision, and the host
+  access waits for at most two cycles.
+
+SRAM read data is registered at the macro's pins and is valid two cycles after the
+request cycle.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through one reset synchronizer per
+domain (``clk``, ``adc_clk``). In test mode the synchronizers are bypassed and the
+tester controls reset directly.
+
+Soft resets are bits of ``CTRL``. Each acts while its bit is 1, and the host releases
+it by writing 0.
+
+=================  ========================================  ==========================================
+reset              clears                                    host access while it acts
+=================  ========================================  ==========================================
+chip (``rst_n``)   everything, SPI frame logic included      no SPI frame is accepted
+sample path        ``adc_capture``, both FIFOs on both       DAC pins give zero; links see no sample;
+                   sides, ``sample_bus`` (sample index),     ``STATUS.sample_busy`` is 1
+                   the DAC turnaround count and ``dac_out``
+link *k*           the link's NCOs, accumulators, dumps,     reads of the link's registers and dump
+                   timer, dump count, rates and epoch        SRAM return zero with
+                   latch, its pending dump and loop          ``STATUS.link_busy[k]``; writes are dropped
+                   integrator in the loop unit
+measurement        ``phase_meas``: epoch counter, epoch      reads of the candidate and results SRAMs
+                   count, pass state, result pointer,        return zero with ``STATUS.meas_busy``;
+                   results-ready flag                        writes are dropped
+=================  ========================================  ==========================================
+
+A link in reset takes no sample. Settings registers in ``reg_file`` keep their values
+through every soft reset. The sample-path reset reaches the ``adc_clk`` domain
+through a two-flop synchronizer; the read side of the ADC FIFO stays empty until the
+write side has left reset, so no stale word is read.
+
+SPI frame logic
+~~~~~~~~~~~~~~~
+
+The frame logic on ``spi_sck`` has no reset synchronizer, because the clock is idle
+between frames. It is held in reset while ``spi_cs_n`` is high, while the chip reset
+is asserted, and until ``spi_cs_n`` has been seen high after the chip reset ended (the
+frame-enable flag, set in the ``clk`` domain). A chip reset that ends in mid-frame
+therefore leaves the rest of that frame ignored. The word-transfer toggles to the
+core are outside the frame reset, so a frame cut short never sends a word.
+
+MBIST
+-----
+
+Writing 1 to ``MBIST_CTRL.start`` runs March C- on all seven macros in parallel, with
+all-zero and all-one backgrounds and every mask bit set::
+
+    up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+
+over addresses 0 to 511 (the results SRAM takes addresses 0 to 255 only). The macro
+allows no access in the cycle before or after ``A_BIST_EN`` changes, so MBIST first
+freezes link dump writes, new scoring passes and host memory access, waits for a
+running pass to finish, waits two idle cycles, raises ``A_BIST_EN``, waits two more,
+and does the same on exit. While frozen, links keep tracking and their dump count
+advances, but no dump word is written; host memory accesses return zero with
+``STATUS.mbist_busy``. Each macro's clock gate is enabled by any functional, host or
+MBIST access. ``MBIST_STATUS`` gives done and one fail bit per macro. The contents
+of every macro are zero after a run.
+
+Clocks
+------
+
+==========  ==========  ================================================================
+clock       period      reaches
+==========  ==========  ================================================================
+``clk``     8.695 ns    everything but the sample edges and the SPI shifter
+``adc_clk`` 25 ns       ADC capture, ADC FIFO write side, DAC FIFO read side, DAC outputs
+``dac_clk`` 25 ns       generated from ``adc_clk`` on its output pad, through one clock cell
+``spi_sck`` 100 ns min  SPI shift register, bit counter and MISO register
+==========  ==========  ================================================================
+
+The three input clocks are asynchronous. Every crossing uses one of three schemes:
+Gray-coded FIFO pointers, two-flop synchronizers, or a toggle handshake with held
+data. There is no clock mux: in scan shift each clock pad is driven by the tester at
+20 MHz and each domain has its own chains.
+
+DAC output timing. ``dac_clk`` is ``adc_clk`` forwarded in phase through a clock cell
+beside the east pads. The data leave their registers on the same ``adc_clk`` rise
+that the DAC captures one period later, so setup has about 13 ns to spare and the
+duty cycle of ``adc_clk`` does not enter. In phase, identical pads give about -0.7 ns
+of hold at the DAC pins at 10 pF, so hold is restored by delay on the data lines
+between the output registers and the pads.
+
+ADC input timing. The capture registers sit beside the west pads and are clocked by
+the balanced ``adc_clk`` tree. With 2 ns minimum input delay against about 2.4 ns of
+insertion, hold is restored by delay on the data inputs, where setup has about 14 ns
+to spare.
+
+Scan and test
+-------------
+
+Flip-flops are replaced by scan flip-flops after the floorplan and stitched by
+location after global placement. There are 20 chains: scan in on ``adc_i[9:0]`` and
+``adc_q[9:0]``, scan out on ``dac_i[9:0]`` and ``dac_q[9:0]`` through the
+``test_mode`` mux. Chains 0 to 17 are on ``clk``, chain 18 on ``adc_clk`` and chain 19
+on ``spi_sck``; chain *c* enters on ``adc_i[c]`` (c < 10) or ``adc_q[c - 10]`` and
+leaves on the DAC pad of the same number. No chain ends on a synchronizer's first
+stage. ``test_mode`` and ``scan_en`` are static in each mode.
+
+Size
+----
+
+The estimate before scan is 32,000 instances with four links (links 4 x 4,000, loop
+unit 5,000, return generator 2,500, phase measurement 3,500, registers and SPI 2,500,
+MBIST 1,500, FIFOs and sample bus 1,000). The first synthesis sets ``NUM_LINKS``
+(runs/ has the count).
