@@ -57,12 +57,18 @@ Sample numbering and the epoch
 from 0 after the sample path leaves reset. The count travels with the sample as its
 index.
 
-An epoch request comes from the rising edge of ``pps`` (after a two-flop
-synchronizer) or from the internal epoch counter, as ``EPOCH_CTRL`` selects. The
-internal counter counts samples from 0 to ``EPOCH_PERIOD - 1`` and requests an epoch
-when it reaches ``EPOCH_PERIOD - 1``. The request marks the next sample that
-``sample_bus`` reads, and that sample is the epoch sample for every unit. A request
-that arrives while an earlier one waits for its sample is merged with it.
+The epoch comes from the rising edge of ``pps`` or from the internal epoch counter,
+as ``EPOCH_CTRL`` selects. The marked sample is the epoch sample for every unit.
+
+* Internal: ``sample_bus`` counts every sample it reads, from 0 after the sample path
+  leaves reset, and wraps the count at ``EPOCH_PERIOD``. With the internal source
+  selected, the sample read at count ``EPOCH_PERIOD - 1`` is the epoch sample, so
+  epoch samples are exactly predictable from the sample-path reset. The count runs
+  whichever source is selected, and the measurement reset does not touch it.
+* PPS: ``phase_meas`` takes ``pps`` through a two-flop synchronizer and an edge
+  detector and requests an epoch, which marks the next sample that ``sample_bus``
+  reads. A request that arrives while an earlier one waits for its sample is merged
+  with it. Which sample that is depends on the phase between ``pps`` and the clocks.
 
 NCO
 ---

@@ -61,6 +61,8 @@ module xpdr_core
   logic first_write;
   logic adc_overflow;
   logic epoch_req;
+  logic epoch_source;
+  logic [31:0] epoch_period;
   sample_t link_sample [NUM_LINKS];
   sample_t return_sample;
   sample_t meas_sample;
@@ -99,6 +101,8 @@ module xpdr_core
     .in_i          (fifo_i),
     .in_q          (fifo_q),
     .epoch_req     (epoch_req),
+    .epoch_source  (epoch_source),
+    .epoch_period  (epoch_period),
     .link_sample   (link_sample),
     .return_sample (return_sample),
     .meas_sample   (meas_sample)
@@ -243,8 +247,6 @@ module xpdr_core
   );
 
   // PHASE MEASUREMENT
-  logic        epoch_source;
-  logic [31:0] epoch_period;
   logic [31:0] code_to_wl;
   logic        irq_clear;
   logic        results_ready;
@@ -269,7 +271,6 @@ module xpdr_core
     .soft_rst           (meas_rst),
     .pps                (pps),
     .epoch_source       (epoch_source),
-    .epoch_period       (epoch_period),
     .sample             (meas_sample),
     .epoch_req          (epoch_req),
     .link_phases        (link_phases),

@@ -100,7 +100,7 @@ package xpdr_pkg;
   typedef struct packed {
     logic req;                             // one-cycle request
     logic we;
-    logic [9:0] addr;                      // 32-bit word; bit 0 selects the high half
+    logic [10:0] addr;                     // 32-bit half; bit 0 selects the high half
     logic [31:0] wdata;
   } host_req_t;
 
