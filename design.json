@@ -8,16 +8,25 @@
     "rtl/reset_sync.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_256x64.sv",
+    "rtl/setting_word.sv",
     "rtl/nco.sv",
     "rtl/pn_code.sv",
     "rtl/adc_capture.sv",
     "rtl/adc_fifo.sv",
     "rtl/sample_bus.sv",
+    "rtl/mixer.sv",
+    "rtl/correlator.sv",
+    "rtl/dump_memory.sv",
     "rtl/link.sv",
+    "rtl/cordic.sv",
+    "rtl/code_discriminator.sv",
+    "rtl/loop_multiplier.sv",
     "rtl/loop_unit.sv",
     "rtl/return_gen.sv",
     "rtl/dac_fifo.sv",
     "rtl/dac_out.sv",
+    "rtl/phase_difference.sv",
+    "rtl/scorer.sv",
     "rtl/phase_meas.sv",
     "rtl/spi_slave.sv",
     "rtl/reg_file.sv",
@@ -27,25 +36,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "adc_clk", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "spi_sck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "xpdr_tb",
-    "files": ["model/xpdr_model_pkg.sv", "tb/xpdr_tb.sv"],
+    "files": [
+      "model/xpdr_model_pkg.sv",
+      "tb/xpdr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/xpdr_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/xpdr/settings.tcl", "sdc": ["constraints/xpdr_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/xpdr/settings.tcl",
+    "sdc": [
+      "constraints/xpdr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

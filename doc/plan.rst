@@ -92,7 +92,9 @@ latched pair consistent when the epoch sample falls in the cycle after a wrap.
 
 The return carrier NCO has a 62-bit fraction, so that the product of a 32-bit rate and
 the turnaround ratio is used in full (see Return generator). Its phase is reported
-as the cycle count and the upper 32 bits of the fraction.
+as the cycle count and the upper 32 bits of the fraction. Bits 63 and 62 of its rate
+(whole cycles per sample) are dropped, because a return carrier at or above the sample
+rate is outside the range of the chip.
 
 Sine and cosine table
 ~~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +317,7 @@ Rates from the loop unit are used from the sample whose index equals their apply
 index.
 
 Realignment. A write to ``RETURN_CTRL`` arms a realignment. On the next epoch sample
-the return loads its code NCO, LFSR, chip register and both tone NCOs from the code
+that arrives while the return is enabled, the return loads its code NCO, LFSR, chip register and both tone NCOs from the code
 state that the selected link latched on that same sample, and steps from there. From
 then on its code and tones equal the link's prompt code and tones, because both use
 the same rates from the same samples. The carrier is not realigned; it stays coherent
@@ -394,10 +396,17 @@ word  contents
 3     ``{16'b0, wide_lane[47:0]}``
 ====  =================================================================
 
-``epoch_count`` counts the epochs that were scored, from 0 after a measurement reset.
+``epoch_count`` counts the epochs that were scored, from 0 after a measurement reset;
+word 0 carries the count before the increment, so the first epoch after the reset
+writes 0 and ``EPOCH_COUNT`` then reads 1.
 When the last link's words are written, the results-ready flag rises and drives
 ``irq`` until the host clears it. An epoch sample that arrives while a pass runs, or
-while MBIST runs, is not scored and sets the sticky epoch-overrun bit.
+while MBIST runs, is not scored and sets the sticky epoch-overrun bit. Note that the
+links and the return latch their phases on every epoch sample. The differences of a
+link are formed when its turn in the pass comes, so an epoch sample that arrives during
+a pass replaces the phases of the links not yet differenced. The host must therefore
+keep epochs more than one pass apart (``EPOCH_PERIOD`` of at least 2,048 samples; the
+PPS pin pulses once a second in flight).
 
 Host access to the memories
 ---------------------------

@@ -2,7 +2,7 @@
 module xpdr_core
   import xpdr_pkg::*;
 #(
-  parameter int NUM_LINKS = 4
+  parameter int NUM_LINKS = 3
 ) (
   input  logic                   clk,
   input  logic                   adc_clk,
@@ -127,7 +127,7 @@ module xpdr_core
   logic [63:0] bist_dout [7];
 
   for (genvar k = 0; k < NUM_LINKS; k++) begin : g_link
-    link #(.INDEX(k)) u_link (
+    link u_link (
       .clk              (clk),
       .rst_n            (core_rst_n),
       .scan_en          (scan_en),

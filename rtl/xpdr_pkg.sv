@@ -8,8 +8,6 @@ package xpdr_pkg;
   localparam int CYCLE_BITS = 16;          // whole cycles above the fraction
   localparam int BASEBAND_BITS = 11;       // mixer output
   localparam int ACC_BITS = 28;            // correlator accumulators
-  localparam int CANDIDATES = 256;         // per link per epoch
-  localparam int RESULT_WORDS = 4;         // per link per epoch
   localparam int TURNAROUND_CYCLES = 12;   // adc_clk cycles from first ADC FIFO write to first DAC read
   localparam logic [31:0] CHIP_ID = 32'h5850_4452;
 

@@ -1,0 +1,53 @@
+# CLOCKS
+create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name adc_clk -period 25.0 [get_ports adc_clk]
+create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
+
+# dac_clk is adc_clk passed through one clock cell to its pad, so the DAC budget counts from that pin
+create_generated_clock -name dac_clk -source [get_ports adc_clk] -divide_by 1 [get_ports dac_clk]
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# TEST CONTROLS
+# test_mode and scan_en are held low by the board in functional and MBIST operation
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# CLOCK DOMAIN CROSSINGS
+# Gray pointers, two-flop synchronizers and held handshake data between the three
+# asynchronous clocks are bounded to less than one core period instead of cut, so a
+# long route across the die still shows; hold has no meaning between unrelated clocks.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks {adc_clk spi_sck}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {adc_clk spi_sck}] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks {adc_clk spi_sck}]
+set_false_path -hold -from [get_clocks {adc_clk spi_sck}] -to [get_clocks clk]
+
+# ADC INTERFACE
+set_input_delay -clock adc_clk -max 11.0 [get_ports {adc_i[*] adc_q[*]}]
+set_input_delay -clock adc_clk -min 2.0 [get_ports {adc_i[*] adc_q[*]}]
+
+# DAC INTERFACE
+set_output_delay -clock dac_clk -max 10.0 [get_ports {dac_i[*] dac_q[*]}]
+set_output_delay -clock dac_clk -min 0.0 [get_ports {dac_i[*] dac_q[*]}]
+
+# SPI INTERFACE
+set_input_delay -clock spi_sck -max 20.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
+
+# ASYNCHRONOUS PINS
+# rst_n and pps are synchronized on chip and irq is a level that the host polls, so
+# each is bounded rather than timed to a clock edge
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n pps}]
+set_false_path -hold -from [get_ports {rst_n pps}]
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]
+set_false_path -hold -to [get_ports irq]
+
+# BOARD LOADS
+set_load 10.0 [all_outputs]

@@ -1,0 +1,46 @@
+include = "signoff/xpdr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/xpdr_chip.v"
+def = "build/flow/final/xpdr_chip.def"
+gds = "build/flow/final/xpdr_chip.gds"
+
+# PAD LIBERTY BY CORNER
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/xpdr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xpdr_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/xpdr_mbist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# BOARD LOADS ON OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_dac_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "The output pads' Liberty caps the pad pin at about 2.1 pF, below the 10 pF board load, while their timing tables reach 10 pF; the pins are held to the tables' range."
