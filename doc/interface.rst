@@ -8,26 +8,26 @@ and in the registers. Behaviour behind the registers is in the specification
 Pins
 ----
 
-=============  =========  ===================  ==================================================
-pin            direction  pad                  function
-=============  =========  ===================  ==================================================
-``clk``        in         sg13g2_IOPadIn       core clock, 115 MHz
-``rst_n``      in         sg13g2_IOPadIn       chip reset, active low, asynchronous assertion
-``pps``        in         sg13g2_IOPadIn       pulse per second; its rising edge is an epoch
-``test_mode``  in         sg13g2_IOPadIn       1 in scan and in test; bypasses reset synchronizers
-``scan_en``    in         sg13g2_IOPadIn       scan shift enable
-``adc_clk``    in         sg13g2_IOPadIn       sample clock forwarded by the ADC, 40 MHz
-``adc_i[9:0]`` in         sg13g2_IOPadIn       I sample, two's complement; scan in 0 to 9
-``adc_q[9:0]`` in         sg13g2_IOPadIn       Q sample, two's complement; scan in 10 to 19
-``dac_clk``    out        sg13g2_IOPadOut16mA  ``adc_clk`` forwarded to the DAC
-``dac_i[9:0]`` out        sg13g2_IOPadOut16mA  I output, two's complement; scan out 0 to 9
-``dac_q[9:0]`` out        sg13g2_IOPadOut16mA  Q output, two's complement; scan out 10 to 19
-``spi_sck``    in         sg13g2_IOPadIn       SPI clock, up to 10 MHz, idle low
-``spi_cs_n``   in         sg13g2_IOPadIn       SPI chip select, active low
-``spi_mosi``   in         sg13g2_IOPadIn       SPI data in
-``spi_miso``   out        sg13g2_IOPadTriOut16mA  SPI data out, driven while ``spi_cs_n`` is low
-``irq``        out        sg13g2_IOPadOut16mA  results ready, high until cleared
-=============  =========  ===================  ==================================================
+==============  =========  ========================  ==================================================
+pin             direction  pad                       function
+==============  =========  ========================  ==================================================
+``clk``         in         sg13g2_IOPadIn            core clock, 115 MHz
+``rst_n``       in         sg13g2_IOPadIn            chip reset, active low, asynchronous assertion
+``pps``         in         sg13g2_IOPadIn            pulse per second; its rising edge is an epoch
+``test_mode``   in         sg13g2_IOPadIn            1 in scan and in test; bypasses reset synchronizers
+``scan_en``     in         sg13g2_IOPadIn            scan shift enable
+``adc_clk``     in         sg13g2_IOPadIn            sample clock forwarded by the ADC, 40 MHz
+``adc_i[9:0]``  in         sg13g2_IOPadIn            I sample, two's complement; scan in 0 to 9
+``adc_q[9:0]``  in         sg13g2_IOPadIn            Q sample, two's complement; scan in 10 to 19
+``dac_clk``     out        sg13g2_IOPadOut16mA       ``adc_clk`` forwarded to the DAC
+``dac_i[9:0]``  out        sg13g2_IOPadOut16mA       I output, two's complement; scan out 0 to 9
+``dac_q[9:0]``  out        sg13g2_IOPadOut16mA       Q output, two's complement; scan out 10 to 19
+``spi_sck``     in         sg13g2_IOPadIn            SPI clock, up to 10 MHz, idle low
+``spi_cs_n``    in         sg13g2_IOPadIn            SPI chip select, active low
+``spi_mosi``    in         sg13g2_IOPadIn            SPI data in
+``spi_miso``    out        sg13g2_IOPadTriOut16mA    SPI data out, driven while ``spi_cs_n`` is low
+``irq``         out        sg13g2_IOPadOut16mA       results ready, high until cleared
+==============  =========  ========================  ==================================================
 
 The ring also holds 6 core VDD, 6 core VSS, 3 IOVDD and 3 IOVSS pads, 70 pads in all.
 

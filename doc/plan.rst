@@ -486,14 +486,14 @@ of every macro are zero after a run.
 Clocks
 ------
 
-==========  ==========  ================================================================
-clock       period      reaches
-==========  ==========  ================================================================
-``clk``     8.695 ns    everything but the sample edges and the SPI shifter
-``adc_clk`` 25 ns       ADC capture, ADC FIFO write side, DAC FIFO read side, DAC outputs
-``dac_clk`` 25 ns       generated from ``adc_clk`` on its output pad, through one clock cell
-``spi_sck`` 100 ns min  SPI shift register, bit counter and MISO register
-==========  ==========  ================================================================
+===========  ==========  ====================================================================
+clock        period      reaches
+===========  ==========  ====================================================================
+``clk``      8.695 ns    everything but the sample edges and the SPI shifter
+``adc_clk``  25 ns       ADC capture, ADC FIFO write side, DAC FIFO read side, DAC outputs
+``dac_clk``  25 ns       generated from ``adc_clk`` on its output pad, through one clock cell
+``spi_sck``  100 ns min  SPI shift register, bit counter and MISO register
+===========  ==========  ====================================================================
 
 The three input clocks are asynchronous. Every crossing uses one of three schemes:
 Gray-coded FIFO pointers, two-flop synchronizers, or a toggle handshake with held
