@@ -35,19 +35,38 @@ set_input_delay -clock adc_clk -min 2.0 [get_ports {adc_i[*] adc_q[*]}]
 set_output_delay -clock dac_clk -max 10.0 [get_ports {dac_i[*] dac_q[*]}]
 set_output_delay -clock dac_clk -min 0.0 [get_ports {dac_i[*] dac_q[*]}]
 
+# The forwarded clock pin itself is held to the data window against adc_clk, so its
+# path through the clock cell and the pad stays bounded.
+set_output_delay -clock adc_clk -max 10.0 [get_ports dac_clk]
+set_output_delay -clock adc_clk -min 0.0 [get_ports dac_clk]
+
 # SPI INTERFACE
 set_input_delay -clock spi_sck -max 20.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+
+# spi_cs_n also enters a two-flop synchronizer on clk, for the frame-enable flag. That
+# path is bounded from the pin with no input delay instead of from the SPI clock edge,
+# whose 20 ns budget has no meaning for an asynchronous clk sampler.
+set_input_delay -clock clk -add_delay 0.0 [get_ports spi_cs_n]
+set_false_path -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_clocks spi_sck]
 set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # ASYNCHRONOUS PINS
 # rst_n and pps are synchronized on chip and irq is a level that the host polls, so
-# each is bounded rather than timed to a clock edge
+# each is bounded rather than timed to a clock edge. The zero input delay only lets
+# the bound apply.
+set_input_delay -clock clk 0.0 [get_ports {rst_n pps}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n pps}]
 set_false_path -hold -from [get_ports {rst_n pps}]
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
+
+# SCAN DATA IN FUNCTIONAL MODE
+# The ADC pins also feed the first flop of each scan chain, on clk or spi_sck. With
+# scan_en held low that scan-data pin is never selected, so the path is false here.
+set_false_path -from [get_ports {adc_i[*] adc_q[*]}] -to [get_clocks {clk spi_sck}]
 
 # BOARD LOADS
 set_load 10.0 [all_outputs]

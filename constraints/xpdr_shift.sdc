@@ -45,13 +45,28 @@ set_output_delay -clock adc_clk -min 0.0 [get_ports {dac_q[8]}]
 set_output_delay -clock spi_sck -max 10.0 [get_ports {dac_q[9]}]
 set_output_delay -clock spi_sck -min 0.0 [get_ports {dac_q[9]}]
 
+# FUNCTIONAL CAPTURE IN SHIFT
+# With scan_en high the ADC capture flops take scan data, so the pins of the clk and
+# spi_sck chains have no live path into the adc_clk capture registers.
+set_false_path -from [get_ports {adc_i[*] adc_q[0] adc_q[1] adc_q[2] adc_q[3] adc_q[4] adc_q[5] adc_q[6] adc_q[7] adc_q[9]}] -to [get_clocks adc_clk]
+
+# FORWARDED CLOCK
+set_output_delay -clock adc_clk -max 10.0 [get_ports dac_clk]
+set_output_delay -clock adc_clk -min 0.0 [get_ports dac_clk]
+
 # OTHER PINS
 set_input_delay -clock spi_sck -max 10.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+
+# the frame-enable synchronizer on clk samples spi_cs_n asynchronously
+set_input_delay -clock clk -add_delay 0.0 [get_ports spi_cs_n]
+set_false_path -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_clocks spi_sck]
 set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # rst_n and pps stay asynchronous in shift; irq is a level
+set_input_delay -clock clk 0.0 [get_ports {rst_n pps}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n pps}]
 set_false_path -hold -from [get_ports {rst_n pps}]
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]

@@ -1,0 +1,99 @@
+include tools/tools.mk
+
+# SETTINGS
+NUM_THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+BUILD := build/flow
+NETLIST = $(BUILD)/synth/$(DESIGN_TOP).v
+DESIGN_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC := constraints/xpdr_func.sdc
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_CHIP := $(sort $(wildcard flow/xpdr/*.tcl))
+KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef \
+  bondpad_70x70.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+
+export BUILD_DIR := $(CURDIR)/$(BUILD)
+export PLATFORM_DIR NUM_THREADS
+
+.PHONY: synth floorplan place flow-ci picture check-floorplan check-floorplan-case check-flow-cases
+
+# CONTENT STAMPS
+# A stage runs when the checksums of its inputs, or its settings, differ from those
+# stored after its last good run; file times do not count.
+# $(1) stage, $(2) input files, $(3) settings, $(4) result file, $(5) command
+define stage
+	@mkdir -p $(BUILD)
+	@{ md5sum $(2); echo "settings: $(3)"; } > $(BUILD)/$(1).inputs.new
+	@if cmp -s $(BUILD)/$(1).inputs.new $(BUILD)/$(1).inputs && [ -e $(4) ]; then \
+	  echo "$(1): inputs unchanged"; rm -f $(BUILD)/$(1).inputs.new; \
+	else \
+	  echo "$(1): running, log in $(BUILD)/$(1).log"; rm -f $(BUILD)/$(1).inputs; \
+	  if $(5) > $(BUILD)/$(1).log 2>&1; then \
+	    mv $(BUILD)/$(1).inputs.new $(BUILD)/$(1).inputs; \
+	  else \
+	    tail -20 $(BUILD)/$(1).log; exit 1; \
+	  fi; \
+	fi
+endef
+
+# STAGES
+synth:
+	@mkdir -p $(BUILD)/synth
+	$(call stage,synth,$(RTL_FILES) $(SDC) tools/synth.tcl,$(DESIGN_TOP),$(NETLIST), \
+	  env TOP=$(DESIGN_TOP) SDC=$(SDC) OUT_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
+
+floorplan: synth
+	$(call stage,floorplan,$(NETLIST) $(SDC) $(FLOW_LIB) $(FLOW_CHIP),NUM_THREADS=$(NUM_THREADS),$(BUILD)/floorplan.odb, \
+	  $(PNR_RUN) flow/lib/run_floorplan.tcl)
+
+place: floorplan
+	$(call stage,place,$(BUILD)/floorplan.odb $(SDC) $(FLOW_LIB) $(FLOW_CHIP),NUM_THREADS=$(NUM_THREADS),$(BUILD)/place.odb, \
+	  $(PNR_RUN) flow/lib/run_place.tcl)
+
+# CHECKS
+# $(1) floorplan tables, $(2) report
+CHECK_FLOORPLAN_RUN = CHECK_DEF=$(BUILD)/place.def CHECK_NETLIST=$(NETLIST) \
+  CHECK_SETTINGS=flow/xpdr/settings.tcl CHECK_FLOORPLAN=$(1) CHECK_LEFS="$(KIT_LEFS)" \
+  CHECK_REPORT=$(2) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: place
+	$(call CHECK_FLOORPLAN_RUN,flow/xpdr/floorplan.tcl,$(BUILD)/reports/check_floorplan.txt)
+
+# The check must reject a floorplan table with a moved pad.
+check-floorplan-case: place
+	@if $(call CHECK_FLOORPLAN_RUN,tests/cases/moved_pad/floorplan.tcl,$(BUILD)/reports/check_moved_pad.txt) \
+	    > $(BUILD)/check_moved_pad.log 2>&1; then \
+	  echo "check-floorplan-case: the moved pad passed"; exit 1; \
+	else \
+	  grep '^FAIL' $(BUILD)/reports/check_moved_pad.txt; echo "check-floorplan-case: rejected as it must be"; \
+	fi
+
+# The flow's own checks must fail on a broken floorplan and on a constraint that
+# matches nothing.
+check-flow-cases: floorplan
+	@$(PNR_RUN) tests/cases/broken_floorplan.tcl > $(BUILD)/broken_floorplan.log 2>&1 || \
+	  { tail -5 $(BUILD)/broken_floorplan.log; exit 1; }
+	@tail -1 $(BUILD)/broken_floorplan.log
+	@$(PNR_RUN) tests/cases/no_match.tcl > $(BUILD)/no_match.log 2>&1 || true
+	@if grep -Eq '$(PNR_NO_MATCH)' $(BUILD)/no_match.log; then \
+	  echo "no match: the missing port was reported"; \
+	else \
+	  echo "no match: the missing port passed unseen"; exit 1; \
+	fi
+
+flow-ci: place check-floorplan check-floorplan-case check-flow-cases
+	@if grep -Eq '$(SYNTH_NO_MATCH)' $(BUILD)/synth.log; then \
+	  grep -E '$(SYNTH_NO_MATCH)' $(BUILD)/synth.log; echo "flow-ci: a constraint matches nothing"; exit 1; fi
+	@if grep -Eq '$(PNR_NO_MATCH)' $(BUILD)/floorplan.log $(BUILD)/place.log; then \
+	  grep -E '$(PNR_NO_MATCH)' $(BUILD)/floorplan.log $(BUILD)/place.log; echo "flow-ci: a constraint matches nothing"; exit 1; fi
+	@if grep -h '^FAIL' $(BUILD)/reports/checks_floorplan.txt $(BUILD)/reports/checks_place.txt; then \
+	  echo "flow-ci: a flow check failed"; exit 1; fi
+	@echo "flow-ci: passed"
+
+# PICTURE
+picture: place
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(BUILD)/place.def \
+	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_placed.png \
+	  openroad -no_splash -exit flow/lib/picture.tcl

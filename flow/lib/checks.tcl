@@ -1,0 +1,111 @@
+# VERDICTS
+# Each check writes one line to the stage's verdict file; the CI target fails on any
+# FAIL line. Faults that spoil later stages also stop the stage at once.
+proc flow_verdict {check ok detail {hard 0}} {
+  set handle [open $::build_dir/reports/checks_$::stage.txt a]
+  puts $handle "[expr {$ok ? {PASS} : {FAIL}}] $check $detail"
+  close $handle
+  if {!$ok && $hard} {
+    flow_fail "$check: $detail"
+  }
+}
+
+proc flow_start_checks {stage} {
+  set ::stage $stage
+  file mkdir $::build_dir/reports
+  close [open $::build_dir/reports/checks_$stage.txt w]
+}
+
+# SUPPLY PINS
+proc flow_check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && ([$iterm getNet] eq "NULL" || [$iterm getNet] eq "")} {
+        if {$open < 10} {
+          puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  flow_verdict supply_pins [expr {$open == 0}] "$open supply pins on no net" 1
+}
+
+proc flow_check_grid {} {
+  foreach net {VDD VSS} {
+    set failed [catch {check_power_grid -net $net -error_file $::build_dir/reports/grid_$net.rpt} result]
+    flow_verdict grid_$net [expr {!$failed}] [expr {$failed ? $result : "connected"}] 1
+  }
+}
+
+# MACROS
+# Each macro is placed and fixed, lies in the core and off the keep-out, sits on the
+# site grid, overlaps no other macro and has the orientation that faces its logic.
+proc flow_check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_object [flow_site]
+  lassign [lmap v $::keepout {flow_dbu $v}] kx1 ky1 kx2 ky2
+  set boxes {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    if {![$inst isFixed]} {
+      lappend faults "$name is not fixed"
+    }
+    if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || $y2 > [$core yMax]} {
+      lappend faults "$name leaves the core"
+    }
+    if {$x2 > $kx1 && $y2 > $ky1} {
+      lappend faults "$name enters the keep-out"
+    }
+    if {($x1 - [$core xMin]) % [$site_object getWidth] != 0 || ($y1 - [$core yMin]) % [$site_object getHeight] != 0} {
+      lappend faults "$name is off the site grid"
+    }
+    foreach entry $::placed_macros {
+      if {[lindex $entry 0] eq $name && [lindex $entry 1] ne [$inst getOrient]} {
+        lappend faults "$name is [$inst getOrient], planned [lindex $entry 1]"
+      }
+    }
+    foreach other $boxes {
+      lassign $other other_name ox1 oy1 ox2 oy2
+      if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name $x1 $y1 $x2 $y2]
+  }
+  if {[llength $boxes] != [llength $::placed_macros]} {
+    lappend faults "[llength $boxes] macros, [llength $::placed_macros] placed by the plan"
+  }
+  flow_verdict macros [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join $faults {; }] : "[llength $boxes] legal"}] 1
+}
+
+# CONSTRAINTS
+# Every endpoint must be timed. The SDC's warnings about names that match nothing are
+# judged from the log by the make rule, since they are printed while it is read.
+proc flow_check_constraints {} {
+  set text [flow_capture $::build_dir/reports/unconstrained.rpt {
+    check_setup -verbose -unconstrained_endpoints
+  }]
+  set endpoints {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
+      lappend endpoints $endpoint
+    }
+  }
+  set ok [expr {![regexp -nocase {unconstrained} $text]}]
+  set shown [lrange $endpoints 0 9]
+  if {[llength $endpoints] > 10} {
+    lappend shown "and [expr {[llength $endpoints] - 10}] more"
+  }
+  flow_verdict unconstrained $ok [expr {$ok ? "none" : [join $shown " "]}]
+}

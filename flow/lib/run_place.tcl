@@ -1,0 +1,47 @@
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+flow_start_checks place
+
+# DESIGN
+flow_read_liberty
+read_db $::build_dir/floorplan.odb
+read_sdc $::sdc_file
+source $::rc_script
+flow_dont_use
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::place_density -random_seed $::place_seed
+flow_save global_place
+
+source flow/lib/scan_stitch.tcl
+flow_check_constraints
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+if {$::place_repair_timing} {
+  repair_timing -setup -setup_margin $::place_setup_margin
+}
+
+# DETAILED PLACEMENT
+# The legalizer and its check take a partial blockage for a full one and would empty the
+# link bands, so the band caps are lifted while they run and put back after.
+set caps {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    set box [$blockage getBBox]
+    lappend caps [list [flow_um [$box xMin]] [flow_um [$box yMin]] [flow_um [$box xMax]] \
+      [flow_um [$box yMax]] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+set failed [catch {check_placement -verbose} result]
+flow_verdict placement [expr {!$failed}] [expr {$failed ? $result : "legal"}] 1
+foreach cap $caps {
+  create_blockage -region [lrange $cap 0 3] -max_density [lindex $cap 4]
+}
+flow_check_supply_pins
+
+source flow/lib/report_timing.tcl
+flow_save place
