@@ -35,7 +35,9 @@ gatesyn ref --top "$TOP" $lib_args -o "$work/in/ref.v" --findings "$work/in/find
 # test_mode and scan_en are held low, so the chains and the scan-out muxes are compared
 # in functional mode only; shift is covered by the scan simulation.
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [${lib_list%, }]
@@ -45,6 +47,7 @@ coarse_cells: true
 clock: ['clk', 'adc_clk', 'spi_sck']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
+ignored_cells: ['bondpad_70x70']
 hints: ['in/stages']
 threads: ${NUM_THREADS:-4}
 budget_wall_s: 3600
