@@ -97,3 +97,30 @@ picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(BUILD)/place.def \
 	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_placed.png \
 	  openroad -no_splash -exit flow/lib/picture.tcl
+
+# VERIFICATION
+SIGNOFF_CONFIG := signoff/xpdr.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: tables front early equiv ci
+
+# The generated tables must match their generator.
+tables:
+	@python3 scripts/gen_tables.py | diff -q - rtl/xpdr_tables_pkg.sv > /dev/null || \
+	  { echo "tables: rtl/xpdr_tables_pkg.sv differs from scripts/gen_tables.py"; exit 1; }
+	@echo "tables: up to date"
+
+# Lock, design and the bench with its mutants, from the sources alone.
+front: tables
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/front
+
+# Constraints and modes on the placed design, before the clock tree.
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
+
+# The placed netlist against the RTL.
+equiv: place
+	env TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" $(EQUIV_SCRIPT) $(BUILD)/equiv $(BUILD)/place.v $(BUILD)/synth/stages
+
+ci: front flow-ci equiv early
+	@echo "ci: passed"

@@ -44,12 +44,9 @@ set_output_delay -clock adc_clk -min 0.0 [get_ports dac_clk]
 set_input_delay -clock spi_sck -max 20.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 
-# spi_cs_n also enters a two-flop synchronizer on clk, for the frame-enable flag. That
-# path is bounded from the pin with no input delay instead of from the SPI clock edge,
-# whose 20 ns budget has no meaning for an asynchronous clk sampler.
-set_input_delay -clock clk -add_delay 0.0 [get_ports spi_cs_n]
-set_false_path -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_clocks spi_sck]
+# spi_cs_n also enters a two-flop synchronizer on clk, for the frame-enable flag. Its
+# bound counts the 20 ns budget at the pin and then the same 8 ns as other crossings.
+set_max_delay 28.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
 set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
@@ -65,8 +62,10 @@ set_false_path -hold -to [get_ports irq]
 
 # SCAN DATA IN FUNCTIONAL MODE
 # The ADC pins also feed the first flop of each scan chain, on clk or spi_sck. With
-# scan_en held low that scan-data pin is never selected, so the path is false here.
-set_false_path -from [get_ports {adc_i[*] adc_q[*]}] -to [get_clocks {clk spi_sck}]
+# scan_en held low that scan-data pin is never selected, so the path is only bounded:
+# the 11 ns budget at the pin and then the 8 ns of other crossings.
+set_max_delay 19.0 -ignore_clock_latency -from [get_ports {adc_i[*] adc_q[*]}] -to [get_clocks {clk spi_sck}]
 
-# BOARD LOADS
+# BOARD DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]

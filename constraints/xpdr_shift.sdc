@@ -47,8 +47,9 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports {dac_q[9]}]
 
 # FUNCTIONAL CAPTURE IN SHIFT
 # With scan_en high the ADC capture flops take scan data, so the pins of the clk and
-# spi_sck chains have no live path into the adc_clk capture registers.
-set_false_path -from [get_ports {adc_i[*] adc_q[0] adc_q[1] adc_q[2] adc_q[3] adc_q[4] adc_q[5] adc_q[6] adc_q[7] adc_q[9]}] -to [get_clocks adc_clk]
+# spi_sck chains have no live path into the adc_clk capture registers. The path is only
+# bounded: the 10 ns tester budget and then the 8 ns of other crossings.
+set_max_delay 18.0 -ignore_clock_latency -from [get_ports {adc_i[*] adc_q[0] adc_q[1] adc_q[2] adc_q[3] adc_q[4] adc_q[5] adc_q[6] adc_q[7] adc_q[9]}] -to [get_clocks adc_clk]
 
 # FORWARDED CLOCK
 set_output_delay -clock adc_clk -max 10.0 [get_ports dac_clk]
@@ -58,10 +59,9 @@ set_output_delay -clock adc_clk -min 0.0 [get_ports dac_clk]
 set_input_delay -clock spi_sck -max 10.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 
-# the frame-enable synchronizer on clk samples spi_cs_n asynchronously
-set_input_delay -clock clk -add_delay 0.0 [get_ports spi_cs_n]
-set_false_path -from [get_clocks spi_sck] -through [get_ports spi_cs_n] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_clocks spi_sck]
+# the frame-enable synchronizer on clk samples spi_cs_n asynchronously; its bound counts
+# the 10 ns tester budget at the pin
+set_max_delay 18.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
 set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
@@ -72,5 +72,6 @@ set_false_path -hold -from [get_ports {rst_n pps}]
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 
-# BOARD LOADS
+# BOARD DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]

@@ -44,3 +44,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[timing.macro_pin]]
 name = ["u_pad_dac_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "The output pads' Liberty caps the pad pin at about 2.1 pF, below the 10 pF board load, while their timing tables reach 10 pF; the pins are held to the tables' range."
+
+# BOARD DRIVERS
+# The board's drivers are not in the specification; every input is taken as driven by a
+# buffer of drive 4, which the constraints also state.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
