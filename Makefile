@@ -124,3 +124,58 @@ equiv: place
 
 ci: front flow-ci equiv early
 	@echo "ci: passed"
+
+# SIMULATIONS
+# These read a netlist that the flow has already written and never rebuild it. The
+# placed netlist is the default, and NETLIST picks another, such as the final one.
+SIM_BUILD := build/testsims
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
+
+.PHONY: scan-sim scan-sim-case xcheck xcheck-case
+
+scan-sim scan-sim-case xcheck xcheck-case: NETLIST = $(BUILD)/place.v
+
+# Every chain must pass its pattern through in exactly the length that the report
+# gives, and the report must hold every scan flop of the netlist.
+scan-sim:
+	@test -s $(NETLIST) && test -s $(SCAN_REPORT) || \
+	  { echo "scan-sim: $(NETLIST) or $(SCAN_REPORT) is missing"; exit 1; }
+	@flops=$$(grep -cE '^ *sg13g2_sdf' $(NETLIST)); \
+	  links=$$(awk 'NR > 1 { sum += $$3 } END { print sum + 0 }' $(SCAN_REPORT)); \
+	  if [ "$$flops" -ne "$$links" ]; then \
+	    echo "scan-sim: $$flops scan flops in the netlist, $$links in the chain report"; exit 1; fi
+	@$(SIM_SCRIPT) scan $(NETLIST) $(SIM_BUILD)/scan_sim.log +chains=$(SCAN_REPORT)
+
+# The bench must find chain 7 cut open halfway, and no other chain.
+scan-sim-case:
+	@mkdir -p $(SIM_BUILD)
+	@python3 tests/cases/break_netlist.py cut-chain 7 $(NETLIST) $(SIM_BUILD)/cut_chain.v
+	@if $(SIM_SCRIPT) scan $(SIM_BUILD)/cut_chain.v $(SIM_BUILD)/scan_sim_cut.log \
+	    +chains=$(SCAN_REPORT); then \
+	  echo "scan-sim-case: the cut chain passed"; exit 1; fi
+	@grep -q '^scan shift: 19 passed, 1 failed' $(SIM_BUILD)/scan_sim_cut.log && \
+	  grep -q '^ERROR: .*: chain 7: ' $(SIM_BUILD)/scan_sim_cut.log || \
+	  { echo "scan-sim-case: the run failed, but not on chain 7 alone"; exit 1; }
+	@echo "scan-sim-case: chain 7 rejected as it must be"
+
+# No control output may be unknown after reset, in the RTL and in the netlist.
+xcheck:
+	@env RTL_FILES="$(RTL_FILES)" $(SIM_SCRIPT) xcheck rtl $(SIM_BUILD)/xcheck_rtl.log
+	@$(SIM_SCRIPT) xcheck $(NETLIST) $(SIM_BUILD)/xcheck_netlist.log
+
+# The check must fail with rst_n held unknown, and on a netlist whose irq register
+# has lost its reset.
+xcheck-case:
+	@mkdir -p $(SIM_BUILD)
+	@if env RTL_FILES="$(RTL_FILES)" $(SIM_SCRIPT) xcheck rtl $(SIM_BUILD)/xcheck_reset_unknown.log \
+	    +reset_unknown; then \
+	  echo "xcheck-case: the unknown reset passed"; exit 1; fi
+	@grep -q '^ERROR: .*: irq is unknown' $(SIM_BUILD)/xcheck_reset_unknown.log || \
+	  { echo "xcheck-case: the unknown reset failed, but irq was not found unknown"; exit 1; }
+	@python3 tests/cases/break_netlist.py drop-reset irq $(NETLIST) $(SIM_BUILD)/irq_no_reset.v
+	@if $(SIM_SCRIPT) xcheck $(SIM_BUILD)/irq_no_reset.v $(SIM_BUILD)/xcheck_irq_no_reset.log; then \
+	  echo "xcheck-case: the irq register without reset passed"; exit 1; fi
+	@grep -q '^xcheck: 6 passed, 1 failed' $(SIM_BUILD)/xcheck_irq_no_reset.log && \
+	  grep -q '^ERROR: .*: irq is unknown' $(SIM_BUILD)/xcheck_irq_no_reset.log || \
+	  { echo "xcheck-case: the run failed, but not on irq alone"; exit 1; }
+	@echo "xcheck-case: both rejected as they must be"

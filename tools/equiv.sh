@@ -13,11 +13,15 @@ platform=$PLATFORM_DIR
 mkdir -p "$work/in"
 work=$(cd "$work" && pwd -P)
 rm -rf "$work/in/stages"
-cp "$netlist" "$work/in/net.v"
+# Bond pads, supply pads, ring corners and ring fillers hold no logic, so their
+# instances are left out of the copy.
+grep -Ev '^ *(bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+|sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)) ' "$netlist" > "$work/in/net.v"
+cp tb/equiv_pads.v "$work/in/pads.v"
 cp -r "$stages" "$work/in/stages"
 
+# The pads come from plain logic models rather than their Liberty, where they are
+# boxes that would stop the test pins' constants at the pad.
 libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-$platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
 
@@ -29,7 +33,7 @@ for lib in $libs; do
 done
 
 # REFERENCE
-gatesyn ref --top "$TOP" $lib_args -o "$work/in/ref.v" --findings "$work/in/findings.txt" $RTL_FILES
+gatesyn ref --top "$TOP" $lib_args -o "$work/in/ref.v" --findings "$work/in/findings.txt" tb/equiv_pads.v $RTL_FILES
 
 # JOB
 # test_mode and scan_en are held low, so the chains and the scan-out muxes are compared
@@ -37,7 +41,7 @@ gatesyn ref --top "$TOP" $lib_args -o "$work/in/ref.v" --findings "$work/in/find
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [${lib_list%, }]
@@ -46,8 +50,8 @@ golden_x: free
 coarse_cells: true
 clock: ['clk', 'adc_clk', 'spi_sck']
 control_rule: off
+three_state: logic
 constants: {scan_en: 0, test_mode: 0}
-ignored_cells: ['bondpad_70x70']
 hints: ['in/stages']
 threads: ${NUM_THREADS:-4}
 budget_wall_s: 3600
