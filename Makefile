@@ -8,15 +8,21 @@ NETLIST = $(BUILD)/synth/$(DESIGN_TOP).v
 DESIGN_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := constraints/xpdr_func.sdc
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl flow/lib/*.py))
 FLOW_CHIP := $(sort $(wildcard flow/xpdr/*.tcl))
+# Scripts of the stages after placement; the floorplan and placement don't read them.
+FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_checks.tcl \
+  hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl check_keepout.py merge_gds.py metal_fill.py) \
+  $(addprefix flow/xpdr/,clock.tcl route.tcl eco.tcl)
+FLOW_EARLY := $(filter-out $(FLOW_LATE),$(FLOW_LIB) $(FLOW_CHIP))
+MODE_SDCS := constraints/xpdr_shift.sdc
 KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef \
   bondpad_70x70.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export PLATFORM_DIR NUM_THREADS
 
-.PHONY: synth floorplan place flow-ci picture check-floorplan check-floorplan-case check-flow-cases
+.PHONY: synth floorplan place cts route finish flow-ci picture check-floorplan check-floorplan-case check-flow-cases
 
 # CONTENT STAMPS
 # A stage runs when the checksums of its inputs, or its settings, differ from those
@@ -44,12 +50,25 @@ synth:
 	  env TOP=$(DESIGN_TOP) SDC=$(SDC) OUT_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
 
 floorplan: synth
-	$(call stage,floorplan,$(NETLIST) $(SDC) $(FLOW_LIB) $(FLOW_CHIP),NUM_THREADS=$(NUM_THREADS),$(BUILD)/floorplan.odb, \
+	$(call stage,floorplan,$(NETLIST) $(SDC) $(FLOW_EARLY),NUM_THREADS=$(NUM_THREADS),$(BUILD)/floorplan.odb, \
 	  $(PNR_RUN) flow/lib/run_floorplan.tcl)
 
 place: floorplan
-	$(call stage,place,$(BUILD)/floorplan.odb $(SDC) $(FLOW_LIB) $(FLOW_CHIP),NUM_THREADS=$(NUM_THREADS),$(BUILD)/place.odb, \
+	$(call stage,place,$(BUILD)/floorplan.odb $(SDC) $(FLOW_EARLY),NUM_THREADS=$(NUM_THREADS),$(BUILD)/place.odb, \
 	  $(PNR_RUN) flow/lib/run_place.tcl)
+
+cts: place
+	$(call stage,cts,$(BUILD)/place.odb $(SDC) $(MODE_SDCS) $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS),NUM_THREADS=$(NUM_THREADS),$(BUILD)/cts.odb, \
+	  $(PNR_RUN) flow/lib/run_cts.tcl)
+
+route: cts
+	$(call stage,route,$(BUILD)/cts.odb $(SDC) $(MODE_SDCS) $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS),NUM_THREADS=$(NUM_THREADS),$(BUILD)/route.odb, \
+	  $(PNR_RUN) flow/lib/run_route.tcl)
+
+# The GDS is merged, sealed and filled by KLayout from the routed DEF.
+finish: route
+	$(call stage,finish,$(BUILD)/route.odb $(SDC) $(MODE_SDCS) $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS),NUM_THREADS=$(NUM_THREADS),$(BUILD)/final/$(DESIGN_TOP).gds, \
+	  $(PNR_RUN) flow/lib/run_finish.tcl && $(GDS_RUN))
 
 # CHECKS
 # $(1) floorplan tables, $(2) report
