@@ -68,7 +68,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=loop_latency",
+      "+test=resets",
+      "+test=epoch_carry",
+      "+test=turnaround",
+      "+test=host_collisions",
+      "+test=mbist",
+      "+test=spi_frames",
+      "+test=return_realign",
+      "+test=tone_delay",
+      "+test=epoch_sample"
     ]
   },
   "spec": "doc/plan.rst",
