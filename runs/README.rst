@@ -1,0 +1,81 @@
+Runs
+====
+
+One row per run that reached a stage and decided something. Slacks are at the slow
+corner (1.08 V, 125 C) with 5% derates and the constraints' uncertainty; before the
+clock tree, clocks are ideal. Overflow is the global placer's final density overflow.
+Cells count every instance in the layout, pads and fillers of the ring included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - synthesis, four links (`001 <001_first_synthesis.rst>`_)
+     - 99a373b
+     - synthesis
+     - -1.76 (estimate)
+     - -313
+     - 
+     - 
+     - 
+     - 71,156
+     - 3.17 mm2 with macros
+   * - synthesis, three links (`001 <001_first_synthesis.rst>`_)
+     - 99a373b
+     - synthesis
+     - -0.28 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 55,827
+     - 2.79 mm2 with macros
+   * - placement, link fences (`002 <002_placement.rst>`_)
+     - 9d781f3
+     - detailed placement failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - placement, hard band caps (`002 <002_placement.rst>`_)
+     - 9d781f3
+     - placement
+     - -37.9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - HPWL +90%
+   * - placement, caps lifted for legalization (`002 <002_placement.rst>`_)
+     - 9d781f3
+     - placement
+     - +0.84
+     - 0
+     - -0.46
+     - 0.0999
+     - 
+     - 63,519
+     - 53.0% at floorplan
+   * - placement, bounded crossings (`003 <003_constraints.rst>`_)
+     - e0f6b3b
+     - placement
+     - +0.93
+     - 0
+     - -0.48
+     - 0.0999
+     - 
+     - 63,065
+     - 53.0% at floorplan
