@@ -104,7 +104,8 @@ address  name              type  fields
                                  written for it, for the last dump whose rates were written
 =======  ================  ====  ===========================================================
 
-Reset values are zero except where stated. ``ERRORS`` bits are set by the hardware and
+Reset values are zero except where stated. Bits and pages of links at or above
+``LINK_COUNT`` (link 3 in this chip) read zero and ignore writes. ``ERRORS`` bits are set by the hardware and
 cleared by writing 1.
 
 Link registers

@@ -3,7 +3,8 @@ Molfetta-XPDR specification
 
 Molfetta-XPDR is the receiver and coherent return path of a two-way carrier-phase
 ranging transponder for spacecraft flying in formation. One complex ADC stream
-(10-bit I and Q at 40 Msps) carries the signals of up to four partner spacecraft.
+(10-bit I and Q at 40 Msps) carries the signals of the partner spacecraft, three in
+this chip (``NUM_LINKS``; the RTL also builds with four).
 Each partner is tracked by its own link channel, which closes a carrier-aided code
 loop through a loop unit shared by all links. One link is the return link: the chip
 regenerates its carrier at a set turnaround ratio, with its code and tones, and
@@ -38,7 +39,7 @@ Data flows west to east across the die:
    ``dac_out`` drives the DAC pads and forwards ``dac_clk``.
 #. ``phase_meas`` differences the latched phases at each epoch and scores the
    candidates. ``reg_file`` and ``spi_slave`` give the host its registers and every
-   memory. ``mbist`` tests the seven SRAM macros.
+   memory. ``mbist`` tests every SRAM macro.
 
 Normal operation
 ----------------
@@ -136,7 +137,7 @@ With ``c = cos_lut(n)`` and ``s = sin_lut(n)``::
 
 The products are registered before the sum. ``bb_i`` and ``bb_q`` are 11-bit signed
 (the shift is arithmetic, rounding toward minus infinity). The carrier mixer and both
-tone mixers take the raw sample, which makes twelve mixers on every sample with four
+tone mixers take the raw sample, which makes nine mixers on every sample with three
 links.
 
 Code NCO and PN generator
@@ -468,7 +469,7 @@ core are outside the frame reset, so a frame cut short never sends a word.
 MBIST
 -----
 
-Writing 1 to ``MBIST_CTRL.start`` runs March C- on all seven macros in parallel, with
+Writing 1 to ``MBIST_CTRL.start`` runs March C- on all macros in parallel, with
 all-zero and all-one backgrounds and every mask bit set::
 
     up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
@@ -526,7 +527,65 @@ stage. ``test_mode`` and ``scan_en`` are static in each mode.
 Size
 ----
 
-The estimate before scan is 32,000 instances with four links (links 4 x 4,000, loop
+The estimate before scan was 32,000 instances with four links (links 4 x 4,000, loop
 unit 5,000, return generator 2,500, phase measurement 3,500, registers and SPI 2,500,
-MBIST 1,500, FIFOs and sample bus 1,000). The first synthesis sets ``NUM_LINKS``
-(runs/ has the count).
+MBIST 1,500, FIFOs and sample bus 1,000). The first synthesis gave 71,156 cells with
+four links and 55,827 with three. The kit has no full-adder cell, so every adder bit
+costs about five cells, and the host map alone holds some 1,400 setting flops. Three
+links come nearest the estimate, so ``NUM_LINKS`` is 3. The chip then holds six SRAM
+macros (three dump SRAMs, two candidate SRAMs and the results SRAM), and candidate SRAM
+B holds link 2 alone. runs/ keeps the counts.
+
+Floorplan
+---------
+
+The core is square and sized for 53% utilization at the floorplan, counting the
+synthesized standard cells and the macros:
+
+=================================  ==================
+standard cells after synthesis     945,756 um2
+six macros                         843,693 um2
+core at 53%                        3,376,319 um2
+core outline                       1837.44 x 1837.08 um
+die outline                        2555.52 x 2562.84 um
+=================================  ==================
+
+Each side of the die adds 180 um of pad, 70 um for the bond pads and the seal ring, and
+about 109 um for the core supply ring and its spacing to the pads. The outline is fixed
+from here on.
+
+The west half holds the three link SRAMs as horizontal strips with their pins facing the
+logic bands. Link 0's SRAM lies at the bottom with its pins up, link 1's faces down into
+the same band, and link 2's lies back to back with link 1's and faces up into the
+second band, which holds one link. The height left beside the SRAMs is shared in
+proportion to the links each band holds. Both bands carry a density cap of 64%, because
+they draw the most power and carry the sample broadcast. The east half holds candidate
+SRAM A at the bottom with its pins up, the scorer between it and candidate SRAM B (pins
+down), and the results SRAM above B. The north-east keep-out is a sixth of the core
+width on a side (306 um).
+
+Margins
+-------
+
+* SRAM reads. Data leaves a macro 6.4 to 6.6 ns after its clock at the slow corner and is
+  registered at its pins. With 0.3 ns of uncertainty, 5% derate and the register's setup,
+  about 0.9 ns is left for the gate insertion of the macro clock and the wire to the
+  register, which is why the read register stays beside the macro.
+* SRAM inputs need up to 1.05 ns of hold at the slow corner, which hold repair adds on
+  the data and mask pins.
+* ADC inputs. Data change 2 to 11 ns after the ``adc_clk`` edge at the pin and are
+  captured on the next edge, 25 ns later. The input pad adds 0.1 to 0.2 ns, so setup
+  keeps about 14 ns once the balanced tree's insertion (about 2.4 ns at the slow corner)
+  is counted. Hold is the binding side: 2 ns of data against that insertion, so delay is
+  added on the data inputs between the pads and the capture registers.
+* DAC outputs. The output pad takes about 4.2 ns into 10 pF at the slow corner and
+  1.8 ns at the fast corner, for data and the forwarded clock alike. Setup is counted
+  from one ``adc_clk`` rise to the next, so about 13 ns are left at the slow corner
+  whatever the duty cycle (the 45% and 55% cases do not change a rise-to-rise path).
+  Hold compares the data with ``dac_clk`` from the same edge; the data path is the
+  shorter by the register and mux delays on the clock side, so delay is added on the
+  data lines.
+* SPI. Inputs change up to 20 ns after the falling edge of ``spi_sck`` and are sampled on
+  the next rising edge, 50 ns after it at 10 MHz; MISO leaves its falling-edge register
+  and must reach the pin 20 ns before the rising edge. Each side keeps about 25 ns after
+  the pads.
