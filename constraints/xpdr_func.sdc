@@ -35,14 +35,19 @@ set_input_delay -clock adc_clk -min 2.0 [get_ports {adc_i[*] adc_q[*]}]
 set_output_delay -clock dac_clk -max 10.0 [get_ports {dac_i[*] dac_q[*]}]
 set_output_delay -clock dac_clk -min 0.0 [get_ports {dac_i[*] dac_q[*]}]
 
-# The forwarded clock pin itself is held to the data window against adc_clk, so its
-# path through the clock cell and the pad stays bounded.
-set_output_delay -clock adc_clk -max 10.0 [get_ports dac_clk]
-set_output_delay -clock adc_clk -min 0.0 [get_ports dac_clk]
+# The forwarded clock pin itself is held to the data window against the adc_clk edge
+# that makes each of its edges, so its path through the clock cell and the pad stays
+# bounded.
+set_output_delay -clock adc_clk -max 10.0 -rise [get_ports dac_clk]
+set_output_delay -clock adc_clk -min 0.0 -rise [get_ports dac_clk]
+set_output_delay -clock adc_clk -clock_fall -max 10.0 -fall -add_delay [get_ports dac_clk]
+set_output_delay -clock adc_clk -clock_fall -min 0.0 -fall -add_delay [get_ports dac_clk]
 
 # SPI INTERFACE
-set_input_delay -clock spi_sck -max 20.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# The host changes MOSI and chip select after the falling edge and samples MISO on the
+# rising edge, so each side has the 50 ns half cycle.
+set_input_delay -clock spi_sck -clock_fall -max 20.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 
 # spi_cs_n also enters a two-flop synchronizer on clk, for the frame-enable flag. Its
 # bound counts the 20 ns budget at the pin and then the same 8 ns as other crossings.

@@ -52,12 +52,14 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports {dac_q[9]}]
 set_max_delay 18.0 -ignore_clock_latency -from [get_ports {adc_i[*] adc_q[0] adc_q[1] adc_q[2] adc_q[3] adc_q[4] adc_q[5] adc_q[6] adc_q[7] adc_q[9]}] -to [get_clocks adc_clk]
 
 # FORWARDED CLOCK
-set_output_delay -clock adc_clk -max 10.0 [get_ports dac_clk]
-set_output_delay -clock adc_clk -min 0.0 [get_ports dac_clk]
+set_output_delay -clock adc_clk -max 10.0 -rise [get_ports dac_clk]
+set_output_delay -clock adc_clk -min 0.0 -rise [get_ports dac_clk]
+set_output_delay -clock adc_clk -clock_fall -max 10.0 -fall -add_delay [get_ports dac_clk]
+set_output_delay -clock adc_clk -clock_fall -min 0.0 -fall -add_delay [get_ports dac_clk]
 
 # OTHER PINS
-set_input_delay -clock spi_sck -max 10.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -clock_fall -max 10.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 
 # the frame-enable synchronizer on clk samples spi_cs_n asynchronously; its bound counts
 # the 10 ns tester budget at the pin
