@@ -58,8 +58,9 @@ set_output_delay -clock adc_clk -clock_fall -max 10.0 -fall -add_delay [get_port
 set_output_delay -clock adc_clk -clock_fall -min 0.0 -fall -add_delay [get_ports dac_clk]
 
 # OTHER PINS
-set_input_delay -clock spi_sck -clock_fall -max 10.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# the tester drives every input from the start of its cycle, the rising edge
+set_input_delay -clock spi_sck -max 10.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 
 # the frame-enable synchronizer on clk samples spi_cs_n asynchronously; its bound counts
 # the 10 ns tester budget at the pin
