@@ -198,3 +198,23 @@ xcheck-case:
 	  grep -q '^ERROR: .*: irq is unknown' $(SIM_BUILD)/xcheck_irq_no_reset.log || \
 	  { echo "xcheck-case: the run failed, but not on irq alone"; exit 1; }
 	@echo "xcheck-case: both rejected as they must be"
+
+# IR DROP REPORT
+# Per-rail maps and the drop at every clock cell, from the voltage files of a whole
+# sign-off run, scaled from the measured virus power to 1.25 times it.
+IR_DIR ?= $(SIGNOFF_OUT)/xpdr/ir
+FINAL_DEF ?= $(BUILD)/final/$(DESIGN_TOP).def
+
+.PHONY: ir-report ir-report-case
+
+ir-report:
+	python3 scripts/ir_report.py --ir $(IR_DIR) --def $(FINAL_DEF) --out build/ir
+
+# The report must reject a clock buffer whose scaled drop is over its limit.
+ir-report-case:
+	@if python3 scripts/ir_report.py --ir tests/cases/ir_hot_clock --def tests/cases/ir_hot_clock/design.def \
+	    --out build/ir_case > build/ir_case.log 2>&1; then \
+	  echo "ir-report-case: the hot clock buffer passed"; exit 1; fi
+	@grep -q '^FAIL VDD worst clock cell' build/ir_case.log || \
+	  { echo "ir-report-case: the run failed, but not on the clock cell"; exit 1; }
+	@echo "ir-report-case: rejected as it must be"
