@@ -103,14 +103,19 @@ module xpdr_tb;
   endfunction
 
   // CORE CLOCK
+  // clock_scale stretches clk and adc_clk together, so that two host writes fit within a
+  // few core cycles. clk_running stops the core clock alone.
   real clk_period = 8.695;
+  real clock_scale = 1.0;
+  bit clk_running = 1;
 
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
     forever begin
-      #(clk_period / 2.0) clk = 1;
-      #(clk_period / 2.0) clk = 0;
+      if (!clk_running) wait (clk_running);
+      #(clk_period * clock_scale / 2.0) clk = 1;
+      #(clk_period * clock_scale / 2.0) clk = 0;
     end
   end
 
@@ -131,9 +136,9 @@ module xpdr_tb;
         adc_shift = 0.0;
       end
       adc_clk = 1;
-      #12.5;
+      #(12.5 * clock_scale);
       adc_clk = 0;
-      #12.5;
+      #(12.5 * clock_scale);
     end
   end
 
@@ -1027,6 +1032,8 @@ module xpdr_tb;
     $display("FIGURE score_cycles_per_link %0d", data[0] & 'hFFFF);
     $display("FIGURE score_fill_cycles %0d", data[1] & 'hFFFF);
     check_eq("SCORE_SPAN", data[0], 256);
+    check_true($sformatf("SCORE_FILL %0d outside 1 to 255", data[1] & 'hFFFF),
+               (data[1] & 'hFFFF) >= 1 && (data[1] & 'hFFFF) <= 255);
     check_pps_results(last_ev, last_ev, 1, offset);
     $display("PPS epoch %0d latched %0d samples from the estimate", last_ev, offset);
     expect_reg("ERRORS", REG_ERRORS, 0);
@@ -1198,6 +1205,66 @@ module xpdr_tb;
     check_results("after link resets", m.num_results() / (4 * num_links) - 1 - result_base / (4 * num_links),
                   0, num_links - 1);
 
+    // LINK RESET WHILE ITS DUMP IS IN THE LOOP UNIT
+    // Both clocks are stretched a hundredfold around a dump of link 1, so that two host
+    // writes can reset and release the link while the loop unit serves that dump. The
+    // dump must then be dropped: no integrator update and no rate write.
+    if (num_links > 1) begin
+      int k = 1, dump_n, epoch, compared;
+      dump_n = cur_sample() + 400;
+      while (!dump_within(k, dump_n, dump_n) || epoch_within(dump_n - 100, dump_n + 100)
+             || dump_within(0, dump_n - 60, dump_n + 60) || dump_within(2 % num_links, dump_n - 60, dump_n + 60))
+        dump_n++;
+      wait_sample(dump_n - 12);
+      sync_limit = dump_n;
+      clock_scale = 100.0;
+      // The dump strobe follows the capture of the last sample by about four stretched
+      // samples, and a write lands about 8.5 us after its frame starts. This start puts the
+      // reset about five core cycles after the loop unit takes the dump and the release five
+      // cycles later, both ahead of the integrator update.
+      wait (adc_edge >= first_edge + dump_n + 2);
+      #(1500.0);
+      spi_write1(REG_CTRL, 32'h10 << k);
+      msync(dump_n);
+      m.link_reset(k);
+      m.link_cfg[k].enable = 0;
+      spi_write1(REG_CTRL, 0);
+      est = adc_edge;
+      wait (adc_edge >= est + 24);
+      clock_scale = 1.0;
+      wait (adc_edge >= est + int'(cfg[k].int_len) + 30);
+      read_words(dump_mem(k), 1, words);
+      s_edge = resolve_start(k, est - 12, est + 8, words[0]);
+      if (s_edge < 0) begin
+        finish_run("link restart not found");
+      end
+      start_of[k] = s_edge - first_edge;
+      add_hook(start_of[k], HOOK_ENABLE, k);
+      sync_limit = 32'h7FFF_FFFF;
+      msync(cur_sample());
+
+      wait_sample(start_of[k] + 800 * 3 + 40);
+      read_live("link 1 rates after a reset in its loop update", link_reg(k, LINK_RATES), 4, compared);
+      check_true("no live rate of link 1 compared", compared > 0);
+      read_words(dump_mem(k), 3, words);
+      msync(cur_sample());
+      for (int n = 0; n < 3; n++) begin
+        dump_rec_t d = m.get_dump(k, n);
+        check_eq($sformatf("link 1 dump word %0d after a reset in its loop update", n), words[n],
+                 {28'(d.prompt_q), 28'(d.prompt_i), 8'(n)});
+      end
+      epoch = ((cur_sample() + 300) / 2048 + 1) * 2048 - 1;
+      while (dump_within(0, epoch - 70, epoch) || dump_within(1, epoch - 70, epoch)
+             || dump_within(2 % num_links, epoch - 70, epoch))
+        epoch += 2048;
+      wait_sample(epoch + 430);
+      msync(cur_sample());
+      check_results("after a reset in the loop update",
+                    (m.num_results() - result_base) / (4 * num_links) - 1, 0, num_links - 1);
+    end else begin
+      fail("the reset in the loop update needs two links");
+    end
+
     // SAMPLE-PATH RESET
     spi_write1(REG_IRQ_CLEAR, 1);
     wait_clear(-1, 192, 10);
@@ -1247,6 +1314,10 @@ module xpdr_tb;
     spi_read(link_reg(0, 0), 2, data);
     check_eq("LINK_CTRL after chip reset", data[0], 0);
     check_eq("INT_LEN after chip reset", data[1], 0);
+    for (int k = 0; k < num_links; k++) begin
+      spi_read(link_reg(k, 0), 13, data);
+      foreach (data[w]) check_eq($sformatf("link %0d setting 0x%02h after chip reset", k, w), data[w], 0);
+    end
   endtask
 
   // EPOCH ON A PENDING CARRY
@@ -1341,8 +1412,8 @@ module xpdr_tb;
 
   // TURNAROUND DELAY
   task automatic test_turnaround();
-    int delay0, delay;
-    bit [31:0] value;
+    int delay0, delay, epoch, edges, nonzero;
+    bit [31:0] value, fill_cut, data[$];
     start_run();
     cfg[0] = make_cfg(0, 0, 256);
     follow_link(0, 0.0001);
@@ -1368,6 +1439,88 @@ module xpdr_tb;
     end
     wait_sample(cur_sample() + 300);
     expect_reg("ERRORS", REG_ERRORS, 0);
+
+    // CORE CLOCK STOPPED
+    // The ADC FIFO overflows and the DAC FIFO runs dry, so the sample stream is restarted.
+    // The epoch period is set ahead of the restart so that the epochs below fall on known
+    // samples, at least 64 samples behind a dump of 256 samples.
+    epoch_period = 2112;
+    write_globals();
+    wait_clear(-1, 20, 200);
+    msync(cur_sample());
+    sync_limit = cur_sample() - 8;
+    dac_mode = DAC_IGNORE;
+    @(negedge clk);
+    clk_running = 0;
+    #(3000.0);
+    clk_running = 1;
+    #(500.0);
+    expect_reg("ERRORS after the core clock stopped", REG_ERRORS, 32'h3, 32'h3);
+    sp_assert(32'h10);
+    sync_limit = 32'h7FFF_FFFF;
+    sp_release(0);
+    check_eq("turnaround after the core clock stopped", turnaround_cycles(), delay0);
+    wait_sample(cur_sample() + 100);
+    expect_reg("ERRORS bits held through the restart", REG_ERRORS, 32'h3, 32'h3);
+    spi_write1(REG_ERRORS, 32'h3);
+    expect_reg("ERRORS after clearing", REG_ERRORS, 0);
+
+    // FIRST PASS CUT BY THE MEASUREMENT RESET
+    // The internal source is selected within one period of the first epoch, so no pass
+    // has run since the chip reset. The reset lands while link 0 is scored, after the
+    // first candidate read, so the fill of that pass is already known.
+    epoch = ((cur_sample() + 1400) / 2112 + 1) * 2112 - 1;
+    while (dump_within(0, epoch - 70, epoch) || dump_within(0, epoch + 2112 - 70, epoch + 2112)) epoch += 2112;
+    wait_sample(epoch - 1200);
+    epoch_internal = 1;
+    write_globals();
+    wait_sample(epoch + 55 - 192);
+    spi_write1(REG_CTRL, 2);
+    msync(cur_sample());
+    m.meas_reset();
+    result_base = m.num_results();
+    spi_write1(REG_CTRL, 0);
+    check_true("irq after a pass cut by the measurement reset", irq === 1'b0);
+    spi_read(REG_RESULT_PTR, 2, data);
+    check_eq("RESULT_PTR after a cut pass", data[0], 0);
+    check_eq("EPOCH_COUNT after a cut pass", data[1], 0);
+    spi_read1(REG_SCORE_FILL, value);
+    fill_cut = value;
+    wait_sample(epoch + 2112 + 430);
+    spi_read(REG_SCORE_SPAN, 2, data);
+    $display("SCORE_FILL %0d after the cut pass, %0d after the full pass", fill_cut, data[1]);
+    check_eq("SCORE_SPAN after the full pass", data[0], 256);
+    check_true($sformatf("SCORE_FILL %0d outside 1 to 255", data[1]), data[1] >= 1 && data[1] <= 255);
+    check_eq("SCORE_FILL of the cut pass against the full pass", fill_cut, data[1]);
+    check_results("after a cut pass", 0, 0, 0);
+
+    // TEST MODE
+    // The scan chains are stitched in layout, so in RTL every chain tail is a tie-low cell.
+    wait_sample(cur_sample() + 50);
+    msync(cur_sample());
+    dac_mode = DAC_IGNORE;
+    check_true("bench: no DAC data ahead of the test-mode check", dac_nonzero > 0);
+    test_mode = 1;
+    repeat (2) @(posedge adc_clk);
+    #(1.0);
+    edges = dac_edges;
+    for (int e = 0; e < 40; e++) begin
+      @(posedge adc_clk);
+      #(6.0);
+      check_true($sformatf("DAC pins %0h/%0h in test mode", dac_i, dac_q), dac_i === 10'h0 && dac_q === 10'h0);
+      check_true("dac_clk does not follow adc_clk in test mode", dac_clk === 1'b1);
+      #(12.5);
+      check_true("dac_clk does not follow adc_clk in test mode", dac_clk === 1'b0);
+    end
+    check_eq("dac_clk edges in test mode", dac_edges - edges, 40);
+    test_mode = 0;
+    nonzero = 0;
+    for (int e = 0; e < 40; e++) begin
+      @(posedge adc_clk);
+      #(6.0);
+      if (dac_i !== 10'h0 || dac_q !== 10'h0) nonzero++;
+    end
+    check_true("DAC data missing after test mode", nonzero > 0);
   endtask
 
   // HOST COLLISIONS
@@ -1468,6 +1621,57 @@ module xpdr_tb;
       check_results("results beside host access", epoch, 0, num_links > 1 ? 1 : 0);
       expect_reg("host half in the results SRAM", MEM_RESULTS + 2 * 250, 32'h7777_0001);
     end
+
+    // DUMP WORDS OF EVERY LINK
+    msync(cur_sample());
+    for (int k = 0; k < num_links; k++) begin
+      int last = m.num_dumps(k) - 1;
+      read_words(dump_mem(k) + 2 * ((last - 3) % 512), 4, words);
+      for (int n = last - 3; n <= last; n++) begin
+        dump_rec_t d = m.get_dump(k, n);
+        check_eq($sformatf("link %0d dump word %0d", k, n), words[n - last + 3],
+                 {28'(d.prompt_q), 28'(d.prompt_i), 8'(n)});
+      end
+    end
+
+    // SCORE OF 2^31
+    // Only an error of exactly -2^31 scores 2^31. With the loops open and the return off,
+    // the differences of link 1 at the next epoch follow from its phases now, so candidate 1
+    // is written to give that error while candidate 0 (zero) stays the best.
+    if (num_links > 1) begin
+      bit [63:0] now[$];
+      bit [47:0] d_code, lane;
+      bit [63:0] product;
+      bit [31:0] code_range, bias;
+      rates_rec_t r;
+      int last_dump, here, ahead, epoch;
+      n0 = ((cur_sample() + 500) / 2048 + 1) * 2048 - 1;
+      while ((n0 + 1) % 800 < 450 || (n0 + 1) % 800 > 780) n0 += 2048;
+      last_dump = ((n0 + 1) / 800) * 800 - 1;
+      wait_sample(last_dump + 30);
+      msync(cur_sample());
+      here = m_pushed - 1;
+      ahead = n0 - here;
+      m.score_epoch_at(m_base + here, now);
+      r = m.rates_in_use(1);
+      d_code = now[6][47:0] + 48'(ahead) * 48'(r.code);
+      lane = now[7][47:0] + 48'(ahead) * (48'(r.tone_a) - 48'(r.tone_b));
+      product = 64'(longint'(signed'(d_code[47:16])) * longint'(signed'(code_to_wl)));
+      code_range = product[55:24];
+      bias = code_range - {16'h0, lane[31:16]} - 32'h8000_0000;
+      write_candidate(0, 257, {32'h0, bias});
+      check_true("bench: the candidate write ends after the epoch", cur_sample() < n0 - 8);
+      wait_sample(n0 + 430);
+      msync(cur_sample());
+      epoch = (m.num_results() - result_base) / (4 * num_links) - 1;
+      check_eq("bench: predicted code difference of link 1", m.get_result(result_base + 4 * num_links * epoch + 6),
+               {16'h0, d_code});
+      check_eq("bench: predicted wide lane of link 1", m.get_result(result_base + 4 * num_links * epoch + 7),
+               {16'h0, lane});
+      check_results("candidate with a score of 2^31", epoch, 0, num_links - 1);
+    end else begin
+      fail("the score of 2^31 needs two links");
+    end
   endtask
 
   // MBIST
@@ -1559,6 +1763,11 @@ module xpdr_tb;
     spi_write1(REG_MBIST_CTRL, 1);
     msync(cur_sample());
     model_memories_cleared();
+
+    // March C- makes ten accesses at each of 512 addresses on single-port macros, so the
+    // run cannot end within 5,120 core cycles of the start.
+    #(3800.0 * clk_period);
+    expect_reg("MBIST_STATUS about 4,100 core cycles after the start", REG_MBIST_STATUS, 32'h2, 32'h3);
     wait_mbist("with adc_clk stopped");
     expect_reg("DUMP_COUNT with adc_clk stopped", link_reg(0, LINK_DUMP_COUNT), d0);
     adc_running = 1;
