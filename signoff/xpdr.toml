@@ -40,6 +40,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The pad ring's views: the I/O library's LEF and GDS come in with its corner cell, and
+# the bond pads have views of their own.
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
 # BOARD LOADS ON OUTPUT PADS
 [[timing.macro_pin]]
 name = ["u_pad_dac_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
