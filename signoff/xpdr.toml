@@ -2,10 +2,13 @@ include = "signoff/xpdr.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+final = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/xpdr_chip.v"
-def = "build/flow/final/xpdr_chip.def"
-gds = "build/flow/final/xpdr_chip.gds"
+def = "$final/xpdr_chip.def"
+gds = "$final/xpdr_chip.gds"
 
 # PAD LIBERTY BY CORNER
 [[corner]]
