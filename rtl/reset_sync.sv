@@ -19,7 +19,15 @@ module reset_sync (
     end
   end
 
-  // The tester drives reset straight through in test mode.
-  assign rst_n_out = test_mode ? rst_n : synced;
+  // TEST BYPASS
+  // The tester drives reset straight through in test mode. The mux is a kit cell so
+  // that synthesis keeps the synchronized reset as a net of its own, and case analysis
+  // on test_mode then leaves only the synchronizer on the raw reset.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (synced),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
