@@ -89,15 +89,18 @@ def write_png(path, points, limit_volts, size=256):
     xs = [p[0] for p in points]
     ys = [p[1] for p in points]
     x0, x1, y0, y1 = min(xs), max(xs), min(ys), max(ys)
-    grid = [[0.0] * size for _ in range(size)]
+    grid = [[None] * size for _ in range(size)]
     for x, y, drop in points:
         column = min(size - 1, int((x - x0) / max(x1 - x0, 1e-9) * size))
         row = min(size - 1, int((y1 - y) / max(y1 - y0, 1e-9) * size))
-        grid[row][column] = max(grid[row][column], drop)
+        grid[row][column] = max(grid[row][column] or 0.0, drop)
     raw = bytearray()
     for row in grid:
         raw.append(0)
         for drop in row:
+            if drop is None:
+                raw += bytes((0, 0, 0))
+                continue
             level = min(1.0, drop / limit_volts)
             raw += bytes((int(255 * level), int(255 * (1 - abs(2 * level - 1))), int(255 * (1 - level))))
     def chunk(kind, data):
@@ -142,7 +145,8 @@ def main():
         rail_ok = worst_rail_pct <= arguments.rail_limit
         clock_ok = worst_clock_pct <= arguments.clock_limit
         verdict = verdict and rail_ok and clock_ok
-        write_png(out / f"ir_{net}.png", points, arguments.rail_limit / 100 * arguments.supply / arguments.scale)
+        # Colours run from blue at no drop to red at the rail's own worst drop.
+        write_png(out / f"ir_{net}.png", points, max(max(p[2] for p in points), 1e-6))
         lines.append(f"{'PASS' if rail_ok else 'FAIL'} {net} worst drop at {arguments.scale} x load: "
                      f"{worst_rail_pct:.3f}% ({1000 * worst_rail:.2f} mV), limit {arguments.rail_limit}%")
         lines.append(f"{'PASS' if clock_ok else 'FAIL'} {net} worst clock cell at {arguments.scale} x load: "

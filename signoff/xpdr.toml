@@ -66,3 +66,62 @@ reason = "The output pads' Liberty caps the pad pin at about 2.1 pF, below the 1
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps", "spi_cs_n"]
+reason = "outside pins: pps into its epoch detector and spi_cs_n into the frame-enable flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_fifo.wr_gray", "u_core.u_adc_fifo.rd_gray", "u_core.u_adc_fifo.live", "u_core.u_dac_fifo.wr_gray", "u_core.u_dac_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers and the write side's live flag, which travels with them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_fifo.overflow_toggle", "u_core.u_dac_fifo.underflow_toggle", "u_core.u_spi_slave.request", "u_core.u_spi_slave.answer"]
+reason = "toggles: FIFO error events and the SPI request and answer handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_file.sample_rst"]
+reason = "the sample-path soft reset, a level held for at least one SPI word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_fifo.entries", "u_core.u_dac_fifo.entries"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.held_we", "u_core.u_spi_slave.held_addr", "u_core.u_spi_slave.held_wdata"]
+reason = "the held SPI request, taken on the clk side only when the synchronized request toggle changes; it stays still until the next word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.read_data"]
+reason = "held read data, loaded into the SPI shifter at a word boundary only when the answer toggle synchronized on spi_sck matches the request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_slave.frame_enable"]
+reason = "the frame-enable flag only rises while spi_cs_n is high, which holds the SPI frame logic in reset, so its change never meets a running frame"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "the SPI frame logic and held request on spi_sck take the chip reset directly, because spi_sck is idle between frames and a synchronizer would lose the first bits; the reset ends while SCK is idle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the chip reset reaches the core through one reset synchronizer per clock domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the layout swaps flops for scan flops, stitches 20 chains and connects their tails to the scan-out muxes at the DAC pads; the netlist is compared with scan_en and test_mode low, as in functional mode"
