@@ -4,9 +4,10 @@ patience = 4
 
 [vars]
 final = "build/flow/final"
+synthesis = "build/flow/synth"
 
 [files]
-synth = "build/flow/synth/xpdr_chip.v"
+synth = "$synthesis/xpdr_chip.v"
 def = "$final/xpdr_chip.def"
 gds = "$final/xpdr_chip.gds"
 
