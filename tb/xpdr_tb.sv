@@ -46,7 +46,7 @@ module xpdr_tb;
   // PINS
   logic clk = 0;
   logic adc_clk = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic pps = 0;
   logic test_mode = 0;
   logic scan_en = 0;
@@ -460,7 +460,7 @@ module xpdr_tb;
     automatic int di = int'($signed(dac_i));
     automatic int dq = int'($signed(dac_q));
     dac_edges++;
-    if (di != 0 || dq != 0) dac_nonzero++;
+    if (dac_mode == DAC_RUN && (di != 0 || dq != 0)) dac_nonzero++;
     case (dac_mode)
       DAC_ZERO:
         if (di != 0 || dq != 0) begin
@@ -668,23 +668,38 @@ module xpdr_tb;
   endtask
 
   // EPOCH_CTRL to CODE_TO_WL; the RETURN_CTRL write arms a realignment
+  // The model is held at the frame start and takes each word on the sample where it lands
+  // in the chip. Taken at the frame end, a dump inside the frame would see either return
+  // link, depending on where the pump last stopped.
   task automatic write_globals();
     bit [31:0] data[$];
+    int start = cur_sample();
+    int limit = sync_limit;
+    real bit_samples = 2.0 * sck_half / 25.0;
     data.push_back({31'h0, epoch_internal});
     data.push_back(epoch_period);
     data.push_back({29'h0, return_select, return_enable});
     data.push_back(turnaround);
     data.push_back(code_to_wl);
+    if (start < sync_limit) sync_limit = start;
     spi_write(REG_EPOCH_CTRL, data);
-    m.epoch_source = epoch_internal;
-    m.epoch_period = epoch_period;
-    m.return_enable = return_enable;
-    m.return_select = return_select;
-    m.turnaround = turnaround;
-    m.code_to_wl = code_to_wl;
+    sync_limit = limit;
+    for (int w = 0; w < 5; w++) begin
+      msync(start + $rtoi((16 + 32 * (w + 1)) * bit_samples));
+      case (w)
+        0: m.epoch_source = epoch_internal;
+        1: m.epoch_period = epoch_period;
+        2: begin
+          m.return_enable = return_enable;
+          m.return_select = return_select;
+          m.arm_realign();
+          realign_watch = 1;
+        end
+        3: m.turnaround = turnaround;
+        default: m.code_to_wl = code_to_wl;
+      endcase
+    end
     msync(cur_sample());
-    m.arm_realign();
-    realign_watch = 1;
   endtask
 
   task automatic write_candidate(int sram_b, int word, bit [63:0] value);
@@ -701,8 +716,18 @@ module xpdr_tb;
     bit [31:0] value;
     dac_mode = DAC_IGNORE;
     first_edge = -1;
+
+    // Reset falls only after both synchronizers have passed a high level, and spi_sck pulses
+    // while chip select is high. A netlist starts from random values, and a two-state
+    // simulator clears a flop only on an edge of its reset or of its own clock.
+    rst_n = 1;
+    repeat (3) @(posedge adc_clk);
     rst_n = 0;
-    #(230.0);
+    repeat (2) begin
+      #(sck_half) spi_sck = 1;
+      #(sck_half) spi_sck = 0;
+    end
+    #(30.0);
     rst_n = 1;
     #(120.0);
     spi_read1(REG_LINK_COUNT, value);
@@ -822,11 +847,28 @@ module xpdr_tb;
     return dac_first - first_edge;
   endfunction
 
-  // Chip reset, then the sample path is held while the settings are written.
+  // The macros power up with random contents in a netlist, while the tests take unwritten
+  // candidates and dump words as zero. One MBIST run after reset leaves every macro at zero.
+  task automatic clear_memories();
+    bit [31:0] value;
+    spi_write1(REG_MBIST_CTRL, 1);
+    #(5000.0 * clk_period);
+    for (int poll = 0; poll < 10; poll++) begin
+      spi_read1(REG_MBIST_STATUS, value);
+      if (value[0]) break;
+      #(1000.0);
+    end
+    check_eq("MBIST_STATUS of the clearing run", value & 32'h7F03, 32'h0001);
+    model_memories_cleared();
+  endtask
+
+  // Chip reset, then the sample path is held while the memories are cleared and the
+  // settings are written.
   task automatic start_run();
     chip_reset();
     ctrl_shadow = 1;
     spi_write1(REG_CTRL, 1);
+    clear_memories();
     repeat (8) @(posedge adc_clk);
     dac_mode = DAC_ZERO;
   endtask
@@ -842,6 +884,7 @@ module xpdr_tb;
     pps_gen[ev] = release_gen;
     pps_edge[ev] = adc_edge;
     pps_n[ev] = -1;
+    for (int o = 0; o < pps_slots; o++) pps_cand_valid[ev][o] = 0;
     num_pps++;
     if (first_edge >= 0) begin
       pps_n[ev] = pps_edge[ev] - first_edge;
@@ -1495,11 +1538,13 @@ module xpdr_tb;
     check_results("after a cut pass", 0, 0, 0);
 
     // TEST MODE
-    // The scan chains are stitched in layout, so in RTL every chain tail is a tie-low cell.
     wait_sample(cur_sample() + 50);
     msync(cur_sample());
     dac_mode = DAC_IGNORE;
     check_true("bench: no DAC data ahead of the test-mode check", dac_nonzero > 0);
+
+    // The DAC pins carry the scan chain tails in test mode. These are tie-low cells in RTL
+    // and stitched chains in a netlist, so only dac_clk is checked while test_mode is high.
     test_mode = 1;
     repeat (2) @(posedge adc_clk);
     #(1.0);
@@ -1507,7 +1552,6 @@ module xpdr_tb;
     for (int e = 0; e < 40; e++) begin
       @(posedge adc_clk);
       #(6.0);
-      check_true($sformatf("DAC pins %0h/%0h in test mode", dac_i, dac_q), dac_i === 10'h0 && dac_q === 10'h0);
       check_true("dac_clk does not follow adc_clk in test mode", dac_clk === 1'b1);
       #(12.5);
       check_true("dac_clk does not follow adc_clk in test mode", dac_clk === 1'b0);
