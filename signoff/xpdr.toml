@@ -55,6 +55,8 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["tb/bondpad_model.sv"]
 
 # BOARD LOADS ON OUTPUT PADS
 [[timing.macro_pin]]
