@@ -6,7 +6,8 @@ SYNTH_NO_MATCH = SDC-002.*(nothing is named|names nothing)
 
 # PLACE AND ROUTE
 PNR = laypnr
-PNR_RUN = $(PNR) -exit
+PNR_HOOKS = tools/pnr_hooks.tcl
+PNR_RUN = env PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit
 PNR_NO_MATCH = STA-0(349|363|366|367|471)
 
 # SIMULATION AND EQUIVALENCE
