@@ -8,13 +8,13 @@ NETLIST = $(BUILD)/synth/$(DESIGN_TOP).v
 DESIGN_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := constraints/xpdr_func.sdc
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl flow/lib/*.py))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 FLOW_CHIP := $(sort $(wildcard flow/xpdr/*.tcl))
 # Scripts of the stages after placement; the floorplan and placement don't read them.
 FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_checks.tcl \
-  hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl check_keepout.py merge_gds.py metal_fill.py) \
-  $(addprefix flow/xpdr/,clock.tcl route.tcl eco.tcl)
+  hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl) $(addprefix flow/xpdr/,clock.tcl route.tcl eco.tcl)
 FLOW_EARLY := $(filter-out $(FLOW_LATE),$(FLOW_LIB) $(FLOW_CHIP))
+GDS_SCRIPTS := flow/lib/make_gds.sh flow/lib/merge_gds.py flow/lib/metal_fill.py
 MODE_SDCS := constraints/xpdr_shift.sdc
 KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef \
   bondpad_70x70.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
@@ -22,7 +22,7 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export PLATFORM_DIR NUM_THREADS
 
-.PHONY: synth floorplan place cts route finish flow-ci picture check-floorplan check-floorplan-case check-flow-cases
+.PHONY: synth floorplan place cts route final-layout finish flow-ci picture check-floorplan check-floorplan-case check-flow-cases check-backend-cases
 
 # CONTENT STAMPS
 # A stage runs when the checksums of its inputs, or its settings, differ from those
@@ -62,13 +62,18 @@ cts: place
 	  $(PNR_RUN) flow/lib/run_cts.tcl)
 
 route: cts
-	$(call stage,route,$(BUILD)/cts.odb $(SDC) $(MODE_SDCS) $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS),NUM_THREADS=$(NUM_THREADS),$(BUILD)/route.odb, \
+	$(call stage,route,$(BUILD)/cts.odb $(SDC) $(MODE_SDCS) $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS) flow/lib/check_keepout.py,NUM_THREADS=$(NUM_THREADS),$(BUILD)/route.odb, \
 	  $(PNR_RUN) flow/lib/run_route.tcl)
 
-# The GDS is merged, sealed and filled by KLayout from the routed DEF.
-finish: route
-	$(call stage,finish,$(BUILD)/route.odb $(SDC) $(MODE_SDCS) $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS),NUM_THREADS=$(NUM_THREADS),$(BUILD)/final/$(DESIGN_TOP).gds, \
-	  $(PNR_RUN) flow/lib/run_finish.tcl && $(GDS_RUN))
+final-layout: route
+	$(call stage,final_layout,$(BUILD)/route.odb $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS),NUM_THREADS=$(NUM_THREADS),$(BUILD)/final/$(DESIGN_TOP).def, \
+	  $(PNR_RUN) flow/lib/run_finish.tcl)
+
+# KLayout merges the cells' layouts into the final DEF, adds the kit's seal ring and fills
+# the metals. The seal ring lies in the space outside the bond pads.
+finish: final-layout
+	$(call stage,finish,$(BUILD)/final/$(DESIGN_TOP).def $(GDS_SCRIPTS),SEAL_MARGIN=70,$(BUILD)/final/$(DESIGN_TOP).gds, \
+	  env DESIGN_TOP=$(DESIGN_TOP) SEAL_MARGIN=70 sh flow/lib/make_gds.sh)
 
 # CHECKS
 # $(1) floorplan tables, $(2) report
@@ -100,6 +105,19 @@ check-flow-cases: floorplan
 	else \
 	  echo "no match: the missing port passed unseen"; exit 1; \
 	fi
+
+# The layout checks must fail on a box of routed core taken for the keep-out, and on a
+# die whose sides are swapped.
+check-backend-cases: finish
+	@if python3 flow/lib/check_keepout.py $(BUILD)/route.def 1000 1000 1100 1100 \
+	    "Metal1 Metal2 Metal3 Metal4 Metal5" > $(BUILD)/keepout_case.log 2>&1; then \
+	  echo "keep-out: wires in the box passed unseen"; exit 1; fi
+	@head -1 $(BUILD)/keepout_case.log
+	@set -- $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(BUILD)/final/$(DESIGN_TOP).def); \
+	if klayout -zz -r flow/lib/metal_fill.py -rd input=$(BUILD)/final/$(DESIGN_TOP).gds -rd output=/dev/null \
+	    -rd seal_margin=70 -rd die_width=$$2 -rd die_height=$$1 > $(BUILD)/die_case.log 2>&1; then \
+	  echo "fill: the swapped die passed unseen"; exit 1; fi
+	@grep '^fill:' $(BUILD)/die_case.log
 
 flow-ci: place check-floorplan check-floorplan-case check-flow-cases
 	@if grep -Eq '$(SYNTH_NO_MATCH)' $(BUILD)/synth.log; then \

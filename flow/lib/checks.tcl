@@ -109,3 +109,69 @@ proc flow_check_constraints {} {
   }
   flow_verdict unconstrained $ok [expr {$ok ? "none" : [join $shown " "]}]
 }
+
+# ROUTING
+# The router's own violations must be none, and no signal wire may enter the keep-out,
+# which carries obstructions on every signal layer.
+proc flow_check_route {drc_file def_file} {
+  if {![file exists $drc_file]} {
+    flow_verdict router_violations 0 "no report $drc_file"
+  } else {
+    set handle [open $drc_file]
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    flow_verdict router_violations [expr {$count == 0}] "$count violations"
+  }
+  set boxes {}
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "Metal1"} {
+      lappend boxes [list [flow_um [$box xMin]] [flow_um [$box yMin]] [flow_um [$box xMax]] [flow_um [$box yMax]]]
+    }
+  }
+  if {[llength $boxes] != 1} {
+    flow_verdict keepout_wires 0 "[llength $boxes] keep-out obstructions on Metal1"
+    return
+  }
+  set failed [catch {exec python3 flow/lib/check_keepout.py $def_file {*}[lindex $boxes 0] \
+    "Metal1 Metal2 Metal3 Metal4 Metal5"} result]
+  flow_verdict keepout_wires [expr {!$failed}] [lindex [split $result "\n"] 0]
+}
+
+# PAD RING GAPS
+# Some supply pads break the kit's rules where they abut another pad, so no two pads may
+# touch along an edge: an I/O filler or a gap must lie between them.
+proc flow_check_pad_gaps {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set edges [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isPad] || [string match *bondpad* [$master getName]] || [string match *Filler* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distances [list \
+      south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}] \
+      west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    if {$edge in {south north}} {
+      dict lappend edges $edge [list [$box xMin] [$box xMax] [$inst getName]]
+    } else {
+      dict lappend edges $edge [list [$box yMin] [$box yMax] [$inst getName]]
+    }
+  }
+  set touching {}
+  set pads 0
+  dict for {edge entries} $edges {
+    set entries [lsort -integer -index 0 $entries]
+    incr pads [llength $entries]
+    foreach a [lrange $entries 0 end-1] b [lrange $entries 1 end] {
+      if {[lindex $b 0] <= [lindex $a 1]} {
+        lappend touching "[lindex $a 2]|[lindex $b 2]"
+      }
+    }
+  }
+  flow_verdict pad_gaps [expr {[llength $touching] == 0 && $pads > 0}] \
+    [expr {[llength $touching] ? [join $touching { }] : "$pads pads, none abut"}]
+}

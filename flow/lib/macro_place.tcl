@@ -43,7 +43,12 @@ if {$link_count == 0} {
 }
 lassign [macro_size [dict get $link_srams 0]] sram_width sram_height
 set band_count [expr {($link_count + 1) / 2}]
-set band_height [expr {($core_y2 - $core_y1 - $link_count * $sram_height) / $band_count}]
+
+# The height left beside the SRAMs is shared by the links each band holds, so with an
+# odd count the last band, which holds one link, is half as tall as the others. With
+# equal bands the SRAM above the first band came level with the results SRAM, and the
+# wires between the first band and the centre met in a corner the router could not clear.
+set free_height [expr {$core_y2 - $core_y1 - $link_count * $sram_height}]
 set west_x [expr {$core_x1 + [flow_snap $::west_channel $site_width]}]
 set ::bands {}
 set base $core_y1
@@ -53,6 +58,7 @@ for {set band 0} {$band < $band_count} {incr band} {
   set band_y1 [expr {[row_snap $base] + $sram_height + $::macro_halo}]
   set upper_link [expr {2 * $band + 1}]
   if {[dict exists $link_srams $upper_link]} {
+    set band_height [expr {$free_height * 2 / $link_count}]
     set upper_y [row_snap [expr {$base + $sram_height + $band_height}]]
     if {$upper_y + $sram_height > $core_y2} {
       set upper_y [row_snap [expr {$core_y2 - $sram_height}]]

@@ -1,7 +1,10 @@
 # TIMING AFTER PLACEMENT
 # Clocks are ideal until the tree is built. The SDC carries the derates and the
-# uncertainty; the slow corner decides setup and the fast corner hold.
-estimate_parasitics -placement
+# uncertainty; the slow corner decides setup and the fast corner hold. After routing
+# the extracted parasitics are read before this.
+if {![info exists ::timing_parasitics_ready]} {
+  estimate_parasitics -placement
+}
 set reports $::build_dir/reports
 flow_capture $reports/${::stage}_setup.rpt {
   report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \

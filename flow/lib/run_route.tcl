@@ -1,0 +1,79 @@
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/lib/legalize.tcl
+source flow/lib/modes.tcl
+source flow/lib/sram_diodes.tcl
+source flow/lib/clock_checks.tcl
+source flow/xpdr/clock.tcl
+source flow/xpdr/route.tcl
+source flow/xpdr/eco.tcl
+source flow/lib/hooks.tcl
+flow_start_checks route
+
+# DESIGN
+flow_read_liberty
+read_db $::build_dir/cts.odb
+source $::rc_script
+flow_dont_use
+flow_hook after_read
+flow_read_modes
+
+# DIODES AT THE SRAMS
+flow_sram_diodes
+flow_legalize
+
+# GLOBAL ROUTE
+set_routing_layers -signal [join $::signal_layers -]
+foreach {layer share} $::layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+set reports $::build_dir/reports
+global_route -congestion_iterations $::congestion_iterations \
+  -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+flow_report_modes global_route
+
+# REPAIR ON GLOBAL ROUTES
+# Slew and load keep a margin for what extraction adds to the global routes' estimate.
+repair_design -slew_margin $::design_margin -cap_margin $::design_margin {*}[flow_hook repair_design_options]
+repair_timing -setup -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
+flow_legalize
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+flow_report_modes global_route_repair
+write_db $::build_dir/global_route.odb
+flow_hook after_global_route
+
+# ANTENNAS ON GLOBAL ROUTES
+repair_antennas $::antenna_cell -ratio_margin $::antenna_ratio_margin
+flow_legalize
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
+set violations [check_antennas -report_file $reports/route_antenna.rpt]
+if {$violations > 0} {
+  repair_antennas $::antenna_cell -ratio_margin $::antenna_ratio_margin
+  flow_legalize
+  global_connect
+  detailed_route -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
+  set violations [check_antennas -report_file $reports/route_antenna.rpt]
+}
+flow_verdict antenna [expr {$violations == 0}] "$violations nets"
+flow_check_scan_enable
+flow_check_supply_pins
+flow_save route
+flow_check_route $reports/route_drc.rpt $::build_dir/route.def
+
+# TIMING ON EXTRACTED WIRES
+# The database is written first, because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::extraction_rules
+write_spef $::build_dir/route.spef
+read_spef $::build_dir/route.spef
+set ::timing_parasitics_ready 1
+flow_report_modes route
+source flow/lib/report_timing.tcl
