@@ -236,3 +236,15 @@ ir-report-case:
 	@grep -q '^FAIL VDD worst clock cell' build/ir_case.log || \
 	  { echo "ir-report-case: the run failed, but not on the clock cell"; exit 1; }
 	@echo "ir-report-case: rejected as it must be"
+
+# WHOLE SIGN-OFF
+# From a clean checkout: the layout to GDS, every sign-off check, then the project's
+# own scripts on the final netlist and the drop files of that run.
+.PHONY: signoff
+
+signoff: finish
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/xpdr | tee $(SIGNOFF_OUT)/xpdr.log || true
+	$(MAKE) scan-sim xcheck NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
+	$(MAKE) ir-report IR_DIR=$(SIGNOFF_OUT)/xpdr/ir
+	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr.log || { echo "signoff: not signed off"; exit 1; }

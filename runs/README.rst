@@ -79,3 +79,44 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - 
      - 63,065
      - 53.0% at floorplan
+   * - route, equal link bands (`004 <004_clock_tree_and_routing.rst>`_)
+     - 42c38cb
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - overflow beside free tracks
+     - 4,000 to 6,000
+     - 
+     - 
+   * - route, bands by links (`004 <004_clock_tree_and_routing.rst>`_)
+     - 42c38cb
+     - GDS
+     - +0.85 (flow, after the tree)
+     - 0
+     - +0.10 (fast)
+     - 
+     - 0
+     - 182,414 with fillers
+     - 62% of the core
+   * - sign-off run A (`005 <005_signoff.rst>`_)
+     - before 43e41e4
+     - sign-off
+     - slack passed, 63 items
+     - 
+     - 
+     - 
+     - not finished
+     - 
+     - 
+   * - sign-off run B (`005 <005_signoff.rst>`_)
+     - 42c38cb
+     - sign-off, no drc or lvs
+     - +0.683
+     - 0
+     - +0.056
+     - 
+     - 
+     - 55,616 synthesized
+     - die 6.53 mm2
+
