@@ -79,7 +79,16 @@ phase measurement, far from the pads.
 Not run or open
 ---------------
 
-* DRC, including the kit's density rules, ran only in run A and had not finished when
-  this record was written. Our own measure puts Metal2 density at 34.3% against 35%.
+* DRC ran only in run A. Its density deck, on the first fill, reported::
+
+      GatPoly    Density % = 11.70%  [Min = 15.00%]
+      Metal1     Density % = 34.90%  [Min = 35.00%,  Max = 60.00%]
+      Metal2     Density % = 26.23%  [Min = 35.00%,  Max = 60.00%]
+
+  with the fill shape rules M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h, AFil.g and GFil.g
+  broken. Two of the six extra decks finished with no error; the main deck and the other
+  extras had not finished when this record was written. The later fill measures Metal1
+  at 40.1%, GatPoly at 16.5% and Metal2 at 34.3% by our own script, so Metal2 is still
+  short; no deck has judged it.
 * The rtl check was not repeated after the scan entry was added.
 * The ``spi_miso`` load stays open (signoff/pending).
