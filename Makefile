@@ -147,9 +147,10 @@ tables:
 	  { echo "tables: rtl/xpdr_tables_pkg.sv differs from scripts/gen_tables.py"; exit 1; }
 	@echo "tables: up to date"
 
-# Lock, design and the bench with its mutants, from the sources alone.
+# Lock, design, the bench with its mutants, and coverage since RTL freeze, from the
+# sources alone.
 front: tables
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/front
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/front
 
 # Constraints and modes on the placed design, before the clock tree.
 early: place

@@ -543,16 +543,16 @@ The core is square and sized for 53% utilization at the floorplan, counting the
 synthesized standard cells and the macros:
 
 =================================  ==================
-standard cells after synthesis     945,756 um2
+standard cells after synthesis     938,667 um2
 six macros                         843,693 um2
-core at 53%                        3,376,319 um2
-core outline                       1837.44 x 1837.08 um
-die outline                        2555.52 x 2562.84 um
+core at 53%                        3,363,000 um2
+core outline                       1833.60 x 1833.30 um
+die outline                        2553.60 x 2559.06 um
 =================================  ==================
 
-Each side of the die adds 180 um of pad, 70 um for the bond pads and the seal ring, and
-about 109 um for the core supply ring and its spacing to the pads. The outline is fixed
-from here on.
+Each side of the die adds 70 um of seal-ring space, 70 um of bond pad, 180 um of pad and
+40 um for the core supply ring, rounded up to the site and row grid. The outline was
+fixed at RTL freeze.
 
 The west half holds the three link SRAMs as horizontal strips with their pins facing the
 logic bands. Link 0's SRAM lies at the bottom with its pins up, link 1's faces down into

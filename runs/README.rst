@@ -1,6 +1,8 @@
 Runs
 ====
 
+The RTL is frozen at commit 43e41e4 (record 006).
+
 One row per run that reached a stage and decided something. Slacks are at the slow
 corner (1.08 V, 125 C) with 5% derates and the constraints' uncertainty; before the
 clock tree, clocks are ideal. Overflow is the global placer's final density overflow.

@@ -18,9 +18,13 @@ foreach inst [$block getInsts] {
 set site_object [flow_site]
 set site_width [flow_um [$site_object getWidth]]
 set row_height [flow_um [$site_object getHeight]]
-set side [expr {sqrt(($cell_area + $macro_area) / $::target_utilization)}]
-set core_width [expr {round($side / $site_width) * $site_width}]
-set core_height [expr {round($side / $row_height) * $row_height}]
+if {[info exists ::core_outline]} {
+  lassign $::core_outline core_width core_height
+} else {
+  set side [expr {sqrt(($cell_area + $macro_area) / $::target_utilization)}]
+  set core_width [expr {round($side / $site_width) * $site_width}]
+  set core_height [expr {round($side / $row_height) * $row_height}]
+}
 set ring_depth [expr {$::seal_ring_space + $::bond_pad_size + $::pad_depth + $::pad_core_gap}]
 set margin_x [expr {ceil($ring_depth / $site_width) * $site_width}]
 set margin_y [expr {ceil($ring_depth / $row_height) * $row_height}]

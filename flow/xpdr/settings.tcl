@@ -29,6 +29,11 @@ set ::rc_script $::platform_dir/setRC.tcl
 
 # FLOORPLAN
 set ::target_utilization 0.53
+
+# The core outline was fixed at RTL freeze, from the synthesized cell area and the
+# macros at the target utilization (specification, Floorplan); later runs keep it and
+# report the utilization it gives.
+set ::core_outline {1833.60 1833.30}
 set ::site CoreSite
 set ::pad_depth 180.0
 set ::pad_width 80.0
