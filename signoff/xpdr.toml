@@ -50,6 +50,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "sg13g2_Corner"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+lib = { slow = "views/sg13g2_corner.lib", typical = "views/sg13g2_corner.lib", fast = "views/sg13g2_corner.lib" }
+model = ["tb/corner_model.sv"]
 
 [[macro]]
 name = "bondpad_70x70"

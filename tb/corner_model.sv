@@ -1,0 +1,3 @@
+// The ring's corner cell has supply rails only, so its model is an empty shell.
+module sg13g2_Corner ();
+endmodule
