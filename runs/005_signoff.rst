@@ -90,5 +90,7 @@ Not run or open
   extras had not finished when this record was written. The later fill measures Metal1
   at 40.1%, GatPoly at 16.5% and Metal2 at 34.3% by our own script, so Metal2 is still
   short; no deck has judged it.
-* The rtl check was not repeated after the scan entry was added.
+* The rtl check, repeated on run B's layout after the scan entry was added
+  (``build/signoff/rtl2``), passes; 345 of its 32,502 compare points rest on 20,000
+  random cycles rather than a proof (mixer products in the links).
 * The ``spi_miso`` load stays open (signoff/pending).
