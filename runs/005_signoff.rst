@@ -1,12 +1,14 @@
 Whole sign-off runs on the routed chip
 ======================================
 
-Two runs of the sign-off command judged the routed, filled and sealed chip.
+Three runs of the sign-off command judged the routed, filled and sealed chip.
 
 * Run A (``build/signoff/full``): the first layout from the back end, every check.
 * Run B (``build/signoff/full2`` and ``full2b``): the layout rebuilt after the reset
-  fix below, every check but drc, lvs, rtl, coverage and mutants, which were not
-  repeated for want of time.
+  fix below, every check but drc, lvs, rtl, coverage and mutants.
+* Run C (``build/signoff/runc``): the final layout, which ``make finish`` builds from
+  commit 2358968 (no layout script has changed since), every check but drc, lvs, rtl,
+  coverage and mutants. Its DEF equals the one the back end left after its last round.
 
 Run A
 -----
@@ -58,16 +60,36 @@ The slew on the results SRAM's write enable was cleared by a larger repair margi
 global route; a later subset run on that layout gave slack 60 of 60, antenna passing and
 electrical failing on the ``spi_miso`` load alone.
 
+Run C
+-----
+
+::
+
+    PASS  slack        60 of 60 items passed
+    PASS  clocks       27 of 27 items passed
+    PASS  crossings    14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  electrical   worst u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04)
+    figures: setup_slack_ns=0.61023 hold_slack_ns=0.058351 power_mw=35.333
+    SIGNOFF PARTIAL xpdr (not signed off): 23 passed; open: electrical
+
+The results SRAM's write-enable slew of run B is gone: a larger repair margin at global
+route cleared it.
+
 IR drop
 -------
 
-Static drop at the measured virus power of 35.3 mW (run B), and scaled to 1.25 times it
-by ``make ir-report``:
+Static drop at the measured virus power of 35.3 mW (run C; run B gave the same to
+0.01 mV), and scaled to 1.25 times it by ``make ir-report``:
 
 =====  ==================  =====================  =========================
 rail   worst, measured     worst, 1.25 x load     worst clock cell, 1.25 x
 =====  ==================  =====================  =========================
-VDD    2.89 mV (0.24%)     3.62 mV (0.30%)        0.30% (clkbuf_leaf_60__000387_)
+VDD    2.89 mV (0.24%)     3.61 mV (0.30%)        0.30% (clkbuf_leaf_57__000387_)
 VSS    2.60 mV (0.22%)     3.25 mV (0.27%)        0.27% (clkbuf_0__000387_)
 =====  ==================  =====================  =========================
 

@@ -121,4 +121,14 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - 
      - 55,616 synthesized
      - die 6.53 mm2
+   * - sign-off run C, final layout (`005 <005_signoff.rst>`_)
+     - 2358968
+     - sign-off, no drc or lvs
+     - +0.610
+     - 0
+     - +0.058
+     - 
+     - 
+     - 55,616 synthesized
+     - die 6.53 mm2
 
