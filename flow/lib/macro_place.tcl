@@ -66,8 +66,10 @@ for {set band 0} {$band < $band_count} {incr band} {
     put_macro [dict get $link_srams $upper_link] $west_x $upper_y R0
     set band_y2 [expr {$upper_y - $::macro_halo}]
 
-    # The next pair starts on the first row clear of this SRAM, back to back with it.
-    set base [expr {[row_snap [expr {$upper_y + $sram_height}]] + $row_height}]
+    # The next pair starts back to back with this SRAM, on the first row that leaves
+    # the kit's least p-well width between n-wells of different nets (rule NW.b1), as
+    # both SRAMs draw their n-wells to the edge. One row's gap of 1.44 um broke it.
+    set base [expr {[row_snap [expr {$upper_y + $sram_height + $::nwell_space}]] + $row_height}]
   } else {
     set band_y2 $core_y2
   }

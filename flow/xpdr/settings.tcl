@@ -44,6 +44,7 @@ set ::seal_ring_space 70.0            ;# outside the bond pads
 set ::pad_core_gap 40.0               ;# holds the core power ring
 set ::keepout_fraction [expr {1.0 / 6.0}]
 set ::macro_halo 10.0
+set ::nwell_space 1.8                 ;# kit rule NW.b1, between SRAMs stacked back to back
 set ::west_channel 60.0               ;# ADC capture, ADC FIFO and sample bus
 set ::east_column 140.0               ;# return generator, DAC FIFO and DAC registers
 set ::phase_band 240.0                ;# scorer between the candidate SRAMs
