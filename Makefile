@@ -11,7 +11,7 @@ SDC := constraints/xpdr_func.sdc
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 FLOW_CHIP := $(sort $(wildcard flow/xpdr/*.tcl))
 # Scripts of the stages after placement; the floorplan and placement don't read them.
-FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_checks.tcl \
+FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_checks.tcl clock_trunk.tcl \
   hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl) $(addprefix flow/xpdr/,clock.tcl route.tcl eco.tcl)
 FLOW_EARLY := $(filter-out $(FLOW_LATE),$(FLOW_LIB) $(FLOW_CHIP))
 GDS_SCRIPTS := flow/lib/make_gds.sh flow/lib/merge_gds.py flow/lib/metal_fill.py

@@ -15,6 +15,7 @@ flow_dont_use
 flow_hook after_read
 
 # CLOCK TREE
+source flow/lib/clock_trunk.tcl
 clock_tree_synthesis -buf_list $::cts_buffers -root_buf $::cts_root_buffer \
   -sink_clustering_size $::cts_cluster_size {*}[flow_hook cts_options]
 flow_legalize

@@ -1,4 +1,8 @@
 # CLOCK TREE
+# clk climbs from its south pad to the core's centre on a trunk of the strongest
+# buffer, one every 350 um at most, and branches from there.
+set ::clock_trunk {clk sg13g2_buf_16 350.0}
+
 # Liberty's fanout limit of 8 binds the clock tree too, leaves included.
 set ::cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::cts_root_buffer sg13g2_buf_16
