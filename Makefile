@@ -8,8 +8,10 @@ NETLIST = $(BUILD)/synth/$(DESIGN_TOP).v
 DESIGN_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := constraints/xpdr_func.sdc
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
-FLOW_CHIP := $(sort $(wildcard flow/xpdr/*.tcl))
+# The hand-off views read the final layout and feed no stage.
+VIEW_SCRIPTS := flow/lib/run_views.tcl flow/xpdr/views.tcl
+FLOW_LIB := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_CHIP := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard flow/xpdr/*.tcl)))
 # Scripts of the stages after placement; the floorplan and placement don't read them.
 FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_checks.tcl clock_trunk.tcl \
   hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl) $(addprefix flow/xpdr/,clock.tcl route.tcl eco.tcl)
@@ -22,7 +24,7 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export PLATFORM_DIR NUM_THREADS
 
-.PHONY: synth floorplan place cts route final-layout finish flow-ci picture check-floorplan check-floorplan-case check-flow-cases check-backend-cases
+.PHONY: synth floorplan place cts route final-layout finish views flow-ci picture check-floorplan check-floorplan-case check-flow-cases check-backend-cases
 
 # CONTENT STAMPS
 # A stage runs when the checksums of its inputs, or its settings, differ from those
@@ -74,6 +76,19 @@ final-layout: route
 finish: final-layout
 	$(call stage,finish,$(BUILD)/final/$(DESIGN_TOP).def $(GDS_SCRIPTS),SEAL_MARGIN=70,$(BUILD)/final/$(DESIGN_TOP).gds, \
 	  env DESIGN_TOP=$(DESIGN_TOP) SEAL_MARGIN=70 sh flow/lib/make_gds.sh)
+
+# HAND-OFF VIEWS
+# LEF, a timing model for each corner, the netlist, the parasitics and every mode's
+# constraints, beside the GDS.
+VIEWS := $(BUILD)/views/$(DESIGN_TOP)
+
+views: finish
+	$(call stage,views_slow,$(BUILD)/final/$(DESIGN_TOP).def $(BUILD)/route.spef $(VIEW_SCRIPTS) constraints/*.sdc,slow,$(VIEWS)_slow.lib, \
+	  env VIEW_CORNER=slow $(PNR_RUN) flow/lib/run_views.tcl)
+	$(call stage,views_fast,$(BUILD)/final/$(DESIGN_TOP).def $(BUILD)/route.spef $(VIEW_SCRIPTS) constraints/*.sdc,fast,$(VIEWS)_fast.lib, \
+	  env VIEW_CORNER=fast $(PNR_RUN) flow/lib/run_views.tcl)
+	@cp $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/views/
+	@ls $(BUILD)/views
 
 # CHECKS
 # $(1) floorplan tables, $(2) report
