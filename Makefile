@@ -135,6 +135,8 @@ check-backend-cases: finish
 	@grep '^fill:' $(BUILD)/die_case.log
 
 flow-ci: place check-floorplan check-floorplan-case check-flow-cases
+	@for log in $(BUILD)/synth.log $(BUILD)/floorplan.log $(BUILD)/place.log; do \
+	  test -s $$log || { echo "flow-ci: $$log is missing"; exit 1; }; done
 	@if grep -Eq '$(SYNTH_NO_MATCH)' $(BUILD)/synth.log; then \
 	  grep -E '$(SYNTH_NO_MATCH)' $(BUILD)/synth.log; echo "flow-ci: a constraint matches nothing"; exit 1; fi
 	@if grep -Eq '$(PNR_NO_MATCH)' $(BUILD)/floorplan.log $(BUILD)/place.log; then \
