@@ -508,6 +508,13 @@ duty cycle of ``adc_clk`` does not enter. In phase, identical pads give about -0
 of hold at the DAC pins at 10 pF, so hold is restored by delay on the data lines
 between the output registers and the pads.
 
+Clock tree. ``clk`` enters at the south pad nearest the middle. A trunk of four
+``sg13g2_buf_16`` cells climbs the channel between link 0's SRAM and candidate SRAM A to
+the core's centre, at most 350 um apart, and the tree builder branches from the last one
+to the link bands, the east half and the north, with leaves of at most 8 sinks (the
+library's fanout limit). The SRAM clock pins hang on this register tree. ``adc_clk`` and
+``spi_sck`` get balanced trees from their pads.
+
 ADC input timing. The capture registers sit beside the west pads and are clocked by
 the balanced ``adc_clk`` tree. With 2 ns minimum input delay against about 2.4 ns of
 insertion, hold is restored by delay on the data inputs, where setup has about 14 ns
@@ -557,7 +564,9 @@ fixed at RTL freeze.
 The west half holds the three link SRAMs as horizontal strips with their pins facing the
 logic bands. Link 0's SRAM lies at the bottom with its pins up, link 1's faces down into
 the same band, and link 2's lies back to back with link 1's and faces up into the
-second band, which holds one link. The height left beside the SRAMs is shared in
+second band, which holds one link. The two back-to-back SRAMs stand 5.22 um apart, the
+first row gap that leaves the kit's 1.8 um of p-well between their n-wells, which both
+draw to the edge. The height left beside the SRAMs is shared in
 proportion to the links each band holds. Both bands carry a density cap of 64%, because
 they draw the most power and carry the sample broadcast. The east half holds candidate
 SRAM A at the bottom with its pins up, the scorer between it and candidate SRAM B (pins
