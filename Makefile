@@ -260,9 +260,13 @@ ir-report-case:
 # own scripts on the final netlist and the drop files of that run.
 .PHONY: signoff
 
-signoff: finish
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: finish views
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/xpdr | tee $(SIGNOFF_OUT)/xpdr.log || true
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xpdr | tee $(SIGNOFF_OUT)/xpdr.log || true
 	$(MAKE) scan-sim xcheck NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
 	$(MAKE) ir-report IR_DIR=$(SIGNOFF_OUT)/xpdr/ir
+	$(MAKE) ir-report-case check-backend-cases
 	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr.log || { echo "signoff: not signed off"; exit 1; }
