@@ -14,6 +14,7 @@ FLOW_LIB := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl)))
 FLOW_CHIP := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard flow/xpdr/*.tcl)))
 # Scripts of the stages after placement; the floorplan and placement don't read them.
 FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_checks.tcl clock_trunk.tcl \
+  clock_straps.tcl \
   hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl) $(addprefix flow/xpdr/,clock.tcl route.tcl eco.tcl)
 FLOW_EARLY := $(filter-out $(FLOW_LATE),$(FLOW_LIB) $(FLOW_CHIP))
 GDS_SCRIPTS := flow/lib/make_gds.sh flow/lib/merge_gds.py flow/lib/metal_fill.py

@@ -18,6 +18,7 @@ flow_hook after_read
 source flow/lib/clock_trunk.tcl
 clock_tree_synthesis -buf_list $::cts_buffers -root_buf $::cts_root_buffer \
   -sink_clustering_size $::cts_cluster_size {*}[flow_hook cts_options]
+source flow/lib/clock_straps.tcl
 flow_legalize
 
 source flow/lib/modes.tcl

@@ -3,6 +3,9 @@
 # buffer, one every 350 um at most, and branches from there.
 set ::clock_trunk {clk sg13g2_buf_16 350.0}
 
+# The tree builder names its buffers so.
+set ::clock_cell_regexp {^clkbuf_}
+
 # Liberty's fanout limit of 8 binds the clock tree too, leaves included.
 set ::cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::cts_root_buffer sg13g2_buf_16
