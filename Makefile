@@ -25,7 +25,7 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export PLATFORM_DIR NUM_THREADS
 
-.PHONY: synth floorplan place cts route final-layout finish views flow-ci picture check-floorplan check-floorplan-case check-flow-cases check-backend-cases
+.PHONY: synth floorplan place cts route final-layout finish views flow-ci picture picture-final check-floorplan check-floorplan-case check-flow-cases check-backend-cases
 
 # CONTENT STAMPS
 # A stage runs when the checksums of its inputs, or its settings, differ from those
@@ -151,6 +151,13 @@ picture: place
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(BUILD)/place.def \
 	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_placed.png \
+	  openroad -no_splash -exit flow/lib/picture.tcl
+
+# The final layout, which the README shows.
+picture-final: finish
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(BUILD)/final/$(DESIGN_TOP).def \
+	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_final.png \
 	  openroad -no_splash -exit flow/lib/picture.tcl
 
 # VERIFICATION
