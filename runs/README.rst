@@ -3,6 +3,10 @@ Runs
 
 The RTL is frozen at commit 43e41e4 (record 006).
 
+``signoff.csv`` is generated: the sign-off command wrote it with ``--record`` in run D
+(``make signoff SIGNOFF_FLAGS=--record``, record 007), and its check ``record`` holds
+later runs to it.
+
 One row per run that reached a stage and decided something. Slacks are at the slow
 corner (1.08 V, 125 C) with 5% derates and the constraints' uncertainty; before the
 clock tree, clocks are ideal. Overflow is the global placer's final density overflow.
@@ -132,3 +136,33 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - 55,616 synthesized
      - die 6.53 mm2
 
+   * - route, ``clk`` trunk (`007 <007_second_pass.rst>`_)
+     - bb35303
+     - sign-off slack, electrical, clocks
+     - +0.120
+     - 0
+     - +0.086
+     - 
+     - 
+     - 
+     - die 6.53 mm2
+   * - route, trunk and buffers beside straps (`007 <007_second_pass.rst>`_)
+     - 3509571
+     - sign-off slack, electrical, clocks
+     - +0.542
+     - 0
+     - +0.065
+     - 
+     - 
+     - 
+     - die 6.53 mm2
+   * - sign-off run D, clean checkout (`007 <007_second_pass.rst>`_)
+     - a8b4a30
+     - whole sign-off
+     - +0.542
+     - 0
+     - +0.065
+     - 0.0999
+     - 0
+     - 55,616 synthesized, 69,544 in the core
+     - die 6.53 mm2
