@@ -101,7 +101,9 @@ deck, no marker; ``drc_violations`` = 0). The drc check failed only because its 
 row had become stale, and record failed on its stale row too, having written its 18
 figures without comparing them. Both rows are removed and the written
 ``runs/signoff.csv`` is committed as the run left it. No whole run has been made since,
-so the verdict OPEN that this should give is not yet shown. The drc check took 2 hours
+so the verdict OPEN that this should give is not yet shown. A subset run in the same
+build at commit b262634 (``--only slack,record``) gave ``PASS  record  4 of 4 items
+passed`` against the committed file, with slack 60 of 60 and the same figures. The drc check took 2 hours
 7 minutes, most of it in the first of the six extra decks, and the whole ``make
 signoff`` 2 hours 18 minutes.
 
