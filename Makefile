@@ -65,7 +65,7 @@ cts: place
 	  $(PNR_RUN) flow/lib/run_cts.tcl)
 
 route: cts
-	$(call stage,route,$(BUILD)/cts.odb $(SDC) $(MODE_SDCS) $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS) flow/lib/check_keepout.py,NUM_THREADS=$(NUM_THREADS),$(BUILD)/route.odb, \
+	$(call stage,route,$(BUILD)/cts.odb $(SDC) $(MODE_SDCS) $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS) flow/lib/check_keepout.py scripts/spef_core_nets.py,NUM_THREADS=$(NUM_THREADS),$(BUILD)/route.odb, \
 	  $(PNR_RUN) flow/lib/run_route.tcl)
 
 final-layout: route

@@ -30,7 +30,7 @@ proc flow_report_modes {name} {
       report_checks -scenes $scene -path_delay $side -format slack_only -digits 3
       set text [sta::redirect_string_end]
       set worst ""
-      foreach {match slack} [regexp -all -inline -line {^\S+\s+(-?[0-9]+\.[0-9]+)\s*$} $text] {
+      foreach {match group slack} [regexp -all -inline -line {^(\S.*?)\s+(-?[0-9]+\.[0-9]+)\s*$} $text] {
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
         }

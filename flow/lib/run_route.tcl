@@ -73,7 +73,12 @@ flow_check_route $reports/route_drc.rpt $::build_dir/route.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::extraction_rules
 write_spef $::build_dir/route.spef
-read_spef $::build_dir/route.spef
+
+# The extraction gives each net between a pad pin and its bond pad about 1.6 pF on the
+# pad pin's own shapes, which the pad's Liberty already holds. The reports read the
+# parasitics without those nets, as the sign-off and the hand-off views do.
+exec python3 scripts/spef_core_nets.py $::build_dir/route.spef $::build_dir/route_core.spef
+read_spef $::build_dir/route_core.spef
 set ::timing_parasitics_ready 1
 flow_report_modes route
 source flow/lib/report_timing.tcl
