@@ -174,3 +174,153 @@ Second round
      - Every refused read sets the sticky ``cand_read_refused`` bit, cleared only by the
        host.
      - ``host_collisions``.
+
+ECO 1, epoch hold
+-----------------
+
+We worked the epoch hold of release 1.1 cycle by cycle through the patched RTL and the
+specification. *T* is the cycle in which an epoch sample reaches ``phase_meas``. The
+links' copy of the sample bus carries it in the same cycle, because both copies load
+from the bus on the same edge and take the same sample-path reset. The return sees it
+in *T* + 2. The pass that an epoch accepted in *T* starts is active from *T* + 1, and
+its last cycle *P* is the one in which the last link's word 0 is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - Epoch in the first cycle of a pass. The epoch in *T* is accepted with
+       ``epoch_hold`` low, so the links latch in *T* and the return in *T* + 2. A
+       second epoch in *T* + 1 meets ``pass_active`` high. The link latch gates stay
+       closed, and its mark is cleared on the way to the return, so ``return_sample``
+       has no mark in *T* + 3. ``epoch_overrun`` is set.
+     - none
+     - Works as specified.
+     - ``epoch_hold``: every sample an epoch, passes started in *P* + 1 of the pass
+       before, with a held sample in their *T* + 1.
+   * - E2
+     - Epoch in *P* - 1, in *P* and in *P* + 1. ``pass_active`` falls after *P*,
+       so the first two are held and flagged and the third is accepted and latched
+       everywhere. ``results_ready`` rises in *P* + 1. The RTL is right, but the
+       specification gives no cycle for "while a pass runs". In 1.0 that decided only
+       the overrun bit, while now it decides which phases every later result word
+       and DAC sample carries.
+     - low
+     - Fixed. Results now states that a pass runs from the cycle after its epoch
+       sample reaches ``phase_meas`` to the cycle in which the last link's word 0 is
+       written, and that an epoch sample reaching ``phase_meas`` in the cycle
+       ``results_ready`` rises is scored.
+     - ``epoch_hold``: samples in *P* - 1, *P* and *P* + 1 of three passes in a row.
+   * - E3
+     - Epoch during MBIST. The start write sets ``freeze`` from the next cycle, and it
+       stays set while MBIST drains a pass and up to the end of RELEASE. An epoch in
+       the start cycle is accepted and its pass then runs under the drain. Every
+       epoch from the next cycle to the last frozen cycle is held. The first epoch
+       with ``freeze`` low is accepted. Outside the measurement reset, ``accept``
+       and ``epoch_hold`` are exact complements for an epoch sample, so no cycle
+       exists in which an epoch is neither scored nor held.
+     - none
+     - Works as specified.
+     - ``epoch_hold``: MBIST started at the end of a pass with a realignment armed,
+       and the first scored epoch after it. The exact start and end cycles are not
+       placed. They rest on the complement above.
+   * - E4
+     - Link disabled or in soft reset. ``take`` is low, so the gate opens only for the
+       clear in the first stopped cycle, whatever ``epoch_hold`` is, and the latch is
+       zeroed as in 1.0. A link enabled in the cycle of a held epoch has ``take``
+       high but the gate stays closed. It reports zeros until the next scored epoch,
+       and the pass in progress differences it as it stood at its own epoch.
+     - none
+     - Works as specified (a stopped link reports zeros, and a held sample is not
+       latched).
+     - ``epoch_hold``: link 1 disabled and link 2 in reset through a scored and a
+       held pulse. The clear and the re-enable in the held cycle are not placed.
+       They should be added to that section.
+   * - E5
+     - Two epochs in one pass, or ``EPOCH_PERIOD`` shorter than a pass. Both are
+       held, the sticky bit is set once, ``epoch_count`` moves only on the pass's
+       last word, and the next pass starts on the first epoch after *P*.
+     - none
+     - Works as specified.
+     - ``epoch_hold``: every sample an epoch and ``EPOCH_PERIOD`` 200.
+   * - E6
+     - PPS and internal source, and a glitching PPS. The mark is formed in
+       ``sample_bus`` ahead of the hold, and a held PPS epoch is dropped, not kept
+       for later. A glitch that is scored still makes its pass and leaves the true
+       pulse held, and only ``ERRORS.epoch_overrun`` shows it.
+     - none
+     - This is what the change request asks for. The host must still keep epochs a
+       pass apart.
+     - ``epoch_hold``: PPS pulses in a pass, after the PPS candidate cases of the
+       former ``epoch_sample`` run.
+   * - E7
+     - Realignment armed through ``RETURN_CTRL`` against the two-cycle offset. The
+       return's mark is cleared from ``epoch_hold`` of *T*, the cycle in which the
+       links decide, so a held epoch reaches neither the return's latch nor
+       ``realign`` in *T* + 2, and ``armed`` stays set. On a scored epoch the return
+       loads in *T* + 2 the state that the selected link latched in *T*. An arm
+       written in *T* + 1 still catches it, as in 1.0.
+     - none
+     - Works as specified.
+     - ``epoch_hold``: PPS realignment with a pulse in the pass, and realignment
+       armed across MBIST. ``return_realign`` for scored epochs.
+   * - E8
+     - Measurement reset around an epoch. In the reset ``epoch_hold`` is low, so an
+       epoch there is neither scored nor flagged, and the links and the return latch
+       it. An armed return realigns on it. A held epoch in *T* followed by the reset
+       in *T* + 1 is held in both copies, because the decision is taken in *T*.
+       The Results text says that an armed realignment waits for the next scored
+       epoch, which is wrong for an epoch in the measurement reset. The outcome table
+       of the interface document says that nothing latches an epoch during MBIST,
+       which is wrong while ``CTRL`` holds the measurement reset.
+     - low
+     - Fixed. Results now says "waits for the next epoch sample that is not held",
+       and the outcome table has its own row for an epoch during the measurement reset.
+     - None. No bench run places an epoch inside the measurement reset; this stays an
+       open item of release 1.1.
+   * - E9
+     - Specification text elsewhere. The Realignment paragraph of the return
+       generator still says the next epoch sample that arrives while the return is
+       enabled. The integration notes keep the open item that an epoch in a pass
+       replaces the phases of the links not yet differenced.
+     - low
+     - Fixed in the Realignment paragraph and the integration notes' open items. In
+       1.1 the pass finishes on its own epoch and the held epoch is lost, which
+       ``ERRORS.epoch_overrun`` reports.
+     - Reading.
+   * - E10
+     - Capture cycle 16, result words and DAC samples. The capture holds only the
+       residuals and ``CODE_TO_WL``. The link and local phases are read live in each
+       link's eight steps, from *T* + 16 on, well after the return's latch in *T* + 2.
+       With the hold nothing moves them until *P* + 1. Word 0 and ``epoch_count`` are
+       unchanged. DAC samples differ from 1.0 only through a realignment that now
+       waits.
+     - none
+     - Works as specified.
+     - ``epoch_hold`` compares every result word and DAC sample with the model.
+   * - E11
+     - Scan, test mode and clock gates. The new term enters the latch gate's enable
+       ahead of the gating cell, and ``scan_en`` opens the gate in shift as for every
+       other gate. ``epoch_hold`` is made from three ``clk`` flops (``pass_active``,
+       the MBIST freeze and ``CTRL.meas_rst``), so the enable neither glitches at the
+       cell nor crosses a clock. The new path runs from ``phase_meas`` to the gates of
+       all three link bands.
+     - none
+     - The clock-gating setup of the link latch gates is to be checked on the ECO
+       netlist.
+     - Sign-off ``equiv``, ``gatesim`` and slack on the ECO netlist.
+
+The table was worked through the patched RTL and the specification by reading. At
+that time the twelve existing bench runs passed on the patched RTL with the release 1.0
+model, and none of them placed an epoch in a pass or in MBIST where the latch would be
+seen. The ``epoch_hold`` run was then finished. It passes on the patched RTL, and on
+release 1.0's RTL it fails with the release 1.1 model and passes with the model set to
+release 1.0 (run record "ECO 1"). Three cases named above are still not placed by it:
+the clear and re-enable cycles of a link on a held epoch, the exact start and end
+cycles of MBIST, and an epoch in the measurement reset.

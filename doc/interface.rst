@@ -184,7 +184,12 @@ SPI frame during or across the chip reset           ignored up to the next rise 
 host memory access while MBIST runs                 zero with ``STATUS.mbist_busy``; writes dropped
 MBIST start during a pass                           MBIST waits for the pass to end
 MBIST start during a link dump                      the dump word is written or dropped whole; the order is free
-epoch during a pass or during MBIST                 not scored; ``ERRORS.epoch_overrun`` set
+epoch during a pass or during MBIST, outside the   not scored; ``ERRORS.epoch_overrun`` set. Release 1.1:
+measurement reset                                   no link and not the return latches it, and an armed
+                                                    realignment waits. Release 1.0: every enabled link and
+                                                    the return latch it, and an armed realignment takes it
+epoch during the measurement reset                  not scored and not an overrun; latched, and an armed
+                                                    realignment takes it (both releases)
 two epoch requests before the epoch sample          one epoch
 ==================================================  =========================================================
 

@@ -225,7 +225,8 @@ On the epoch sample the link latches the phases of its four NCOs (carrier, code,
 A, tone B) as defined under NCO, and its code state (code and tone NCO states
 including their pending carries, the LFSR and the chip register, all as before the
 step). These stay until the next epoch sample. A link that is disabled or in reset
-reports zeros.
+reports zeros. In release 1.1 an epoch sample that sets the epoch-overrun bit is not
+latched (Results).
 
 Loop unit
 ---------
@@ -349,7 +350,8 @@ Rates from the loop unit are used from the sample whose index equals their apply
 index.
 
 Realignment. A write to ``RETURN_CTRL`` arms a realignment. On the next epoch sample
-that arrives while the return is enabled, the return loads its code NCO, LFSR, chip register and both tone NCOs from the code
+that arrives while the return is enabled (and, in release 1.1, is not held; see
+Results), the return loads its code NCO, LFSR, chip register and both tone NCOs from the code
 state that the selected link latched on that same sample, and steps from there. From
 then on its code and tones equal the link's prompt code and tones, because both use
 the same rates from the same samples. The carrier is not realigned; it stays coherent
@@ -433,12 +435,32 @@ word 0 carries the count before the increment, so the first epoch after the rese
 writes 0 and ``EPOCH_COUNT`` then reads 1.
 When the last link's words are written, the results-ready flag rises and drives
 ``irq`` until the host clears it. An epoch sample that arrives while a pass runs, or
-while MBIST runs, is not scored and sets the sticky epoch-overrun bit. Note that the
-links and the return latch their phases on every epoch sample. The differences of a
-link are formed when its turn in the pass comes, so an epoch sample that arrives during
-a pass replaces the phases of the links not yet differenced. The host must therefore
-keep epochs more than one pass apart (``EPOCH_PERIOD`` of at least 2,048 samples; the
-PPS pin pulses once a second in flight).
+while MBIST runs, is not scored and sets the sticky epoch-overrun bit.
+
+Epoch hold (release 1.1). An epoch sample that sets the epoch-overrun bit is not
+latched either. ``phase_meas`` raises ``epoch_hold`` while a pass runs or MBIST runs,
+but not during its own soft reset, and ``ERRORS.epoch_overrun`` is set for exactly the
+epoch samples that arrive under it. An epoch sample in the measurement reset is
+neither scored nor counted as an overrun, and is latched as before. In the cycle that an epoch sample reaches the links under
+``epoch_hold``, their latch gates stay closed. The return's copy of the bus runs two
+cycles behind, so ``sample_bus`` clears the epoch mark of that sample on its way to
+the return, which therefore neither latches its phases nor realigns on it. A pass in
+progress finishes on the phases of its own epoch, and an armed realignment waits for
+the next epoch sample that is not held. The first scored epoch after the pass is
+latched as usual.
+
+A pass runs from the cycle after its epoch sample reaches ``phase_meas`` to the cycle
+in which the last link's word 0 is written. An epoch sample that reaches ``phase_meas``
+in the cycle in which the results-ready flag rises is therefore scored. MBIST holds
+epochs from the cycle after its start write to the end of its release step.
+
+Release 1.0 latches in the links and the return on every epoch sample. The
+differences of a link are formed when its turn in the pass comes, so there an epoch
+sample that arrives during a pass replaces the phases of the links not yet
+differenced, and an armed realignment takes it. With either release the host keeps
+epochs more than one pass apart (``EPOCH_PERIOD`` of at least 2,048 samples; the PPS
+pin pulses once a second in flight). Release 1.1 keeps a pass correct when that fails,
+and ``ERRORS.epoch_overrun`` reports it.
 
 Host access to the memories
 ---------------------------
@@ -647,6 +669,26 @@ mixers, correlators and dump logic sit in its band beside its SRAM, while its NC
 generator, rate and epoch registers are placed east of the link SRAMs, next to the loop
 unit and the register file. Link 2's band is full, so part of its tone and prompt
 correlators lies east of it too.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 carries 40 spare sets for later metal-only changes. Each set holds one
+each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_4``, ``sg13g2_buf_4``,
+``sg13g2_mux2_2`` and ``sg13g2_a21oi_2``, and a ``sg13g2_tielo`` that holds every input
+of the set low. Their outputs are left open, and every cell of a set and its tie net are
+marked do-not-touch. The sets are named ``spare_NN`` (00 to 39) and stand at these
+points, each moved just clear of a macro's halo or the keep-out where it fell inside:
+
+* 16 on a 4 by 4 grid over the core (sets 00 to 15);
+* 4 along each link band, in the middle of the band's cells (sets 16 to 27);
+* 6 in a 3 by 2 grid over the loop unit's cells (sets 28 to 33);
+* 6 in a 3 by 2 grid over the phase measurement's cells (sets 34 to 39).
+
+The band and unit areas are the boxes that hold the middle 80% of each unit's cells in
+x and in y. The ECO places the sets on free sites of release 1.0's routed layout, in
+place of fill cells, and no other cell moves. Where the rows are full the legaliser
+puts a cell further from its point (up to 202 um in the first ECO layout).
 
 Margins
 -------
