@@ -25,7 +25,7 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export PLATFORM_DIR NUM_THREADS
 
-.PHONY: synth floorplan place cts route final-layout finish views flow-ci picture picture-final check-floorplan check-floorplan-case check-flow-cases check-backend-cases
+.PHONY: synth floorplan place cts route final-layout finish views flow-ci picture picture-final picture-eco1 check-floorplan check-floorplan-case check-flow-cases check-backend-cases
 
 # CONTENT STAMPS
 # A stage runs when the checksums of its inputs, or its settings, differ from those
@@ -81,20 +81,23 @@ finish: final-layout
 # HAND-OFF VIEWS
 # LEF, a timing model for each corner (slow, fast and typical), the netlist, the
 # parasitics and every mode's constraints, beside the GDS.
-VIEWS := $(BUILD)/views/$(DESIGN_TOP)
+# $(1) stamp prefix, $(2) build folder, $(3) parasitics of the final layout
+define views_of
+	@mkdir -p $(2)/views
+	$(call stage,$(1)_spef,$(3) scripts/spef_core_nets.py,,$(2)/views/$(DESIGN_TOP).spef, \
+	  python3 scripts/spef_core_nets.py $(3) $(2)/views/$(DESIGN_TOP).spef)
+	$(call stage,$(1)_slow,$(2)/final/$(DESIGN_TOP).def $(2)/views/$(DESIGN_TOP).spef $(VIEW_SCRIPTS) constraints/*.sdc,slow,$(2)/views/$(DESIGN_TOP)_slow.lib, \
+	  env BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=slow $(PNR_RUN) flow/lib/run_views.tcl)
+	$(call stage,$(1)_fast,$(2)/final/$(DESIGN_TOP).def $(2)/views/$(DESIGN_TOP).spef $(VIEW_SCRIPTS) constraints/*.sdc,fast,$(2)/views/$(DESIGN_TOP)_fast.lib, \
+	  env BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=fast $(PNR_RUN) flow/lib/run_views.tcl)
+	$(call stage,$(1)_typ,$(2)/final/$(DESIGN_TOP).def $(2)/views/$(DESIGN_TOP).spef $(VIEW_SCRIPTS) constraints/*.sdc,typ,$(2)/views/$(DESIGN_TOP)_typ.lib, \
+	  env BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=typ $(PNR_RUN) flow/lib/run_views.tcl)
+	@cp $(2)/final/$(DESIGN_TOP).gds $(2)/views/
+	@ls $(2)/views
+endef
 
 views: finish
-	@mkdir -p $(BUILD)/views
-	$(call stage,views_spef,$(BUILD)/route.spef scripts/spef_core_nets.py,,$(VIEWS).spef, \
-	  python3 scripts/spef_core_nets.py $(BUILD)/route.spef $(VIEWS).spef)
-	$(call stage,views_slow,$(BUILD)/final/$(DESIGN_TOP).def $(VIEWS).spef $(VIEW_SCRIPTS) constraints/*.sdc,slow,$(VIEWS)_slow.lib, \
-	  env VIEW_CORNER=slow $(PNR_RUN) flow/lib/run_views.tcl)
-	$(call stage,views_fast,$(BUILD)/final/$(DESIGN_TOP).def $(VIEWS).spef $(VIEW_SCRIPTS) constraints/*.sdc,fast,$(VIEWS)_fast.lib, \
-	  env VIEW_CORNER=fast $(PNR_RUN) flow/lib/run_views.tcl)
-	$(call stage,views_typ,$(BUILD)/final/$(DESIGN_TOP).def $(VIEWS).spef $(VIEW_SCRIPTS) constraints/*.sdc,typ,$(VIEWS)_typ.lib, \
-	  env VIEW_CORNER=typ $(PNR_RUN) flow/lib/run_views.tcl)
-	@cp $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/views/
-	@ls $(BUILD)/views
+	$(call views_of,views,$(BUILD),$(BUILD)/route.spef)
 
 # CHECKS
 # $(1) floorplan tables, $(2) report
@@ -158,10 +161,16 @@ picture: place
 	klayout -zz -r flow/lib/picture.py -rd def_file=$(BUILD)/place.def -rd lefs="$(KIT_LEFS)" \
 	  -rd image_width=900 -rd out=doc/img/layout_placed.png
 
-# The final layout, which the README shows.
+# The final layout of release 1.0, and that of the ECO, which the README shows.
 picture-final: finish
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(BUILD)/final/$(DESIGN_TOP).def \
+	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_final_release10.png \
+	  openroad -no_splash -exit flow/lib/picture.tcl
+
+picture-eco1: eco1-finish
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=build/eco1/flow/final/$(DESIGN_TOP).def \
 	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_final.png \
 	  openroad -no_splash -exit flow/lib/picture.tcl
 
@@ -190,7 +199,7 @@ early: place
 equiv: place
 	env TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" $(EQUIV_SCRIPT) $(BUILD)/equiv $(BUILD)/place.v $(BUILD)/synth/stages
 
-ci: front flow-ci equiv early pad-load pad-load-case
+ci: front flow-ci equiv early pad-load pad-load-case eco1-front eco1-bench-case
 	@echo "ci: passed"
 
 # SIMULATIONS
@@ -252,12 +261,13 @@ xcheck-case:
 # Per-rail maps and the drop at every clock cell, from the voltage files of a whole
 # sign-off run, scaled from the measured virus power to 1.25 times it.
 IR_DIR ?= $(SIGNOFF_OUT)/xpdr/ir
+IR_OUT ?= build/ir
 FINAL_DEF ?= $(BUILD)/final/$(DESIGN_TOP).def
 
 .PHONY: ir-report ir-report-case
 
 ir-report:
-	python3 scripts/ir_report.py --ir $(IR_DIR) --def $(FINAL_DEF) --out build/ir
+	python3 scripts/ir_report.py --ir $(IR_DIR) --def $(FINAL_DEF) --out $(IR_OUT)
 
 # The report must reject a clock buffer whose scaled drop is over its limit.
 ir-report-case:
@@ -332,59 +342,187 @@ pad-load-case:
 	@echo "pad-load-case: all three rejected as they must be"
 
 # WHOLE SIGN-OFF
-# From a clean checkout: the layout to GDS, every sign-off check, then the project's
-# own scripts on the final netlist and the drop files of that run.
-.PHONY: signoff
+# From a clean checkout: release 1.0's layout to GDS and ECO 1 on top of it, both
+# configurations side by side, then the project's own scripts on each final netlist
+# and on the drop files of each run.
+.PHONY: signoff eco1-checksums
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: finish views
+signoff: finish views eco1-finish eco1-synth eco1-views
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xpdr | tee $(SIGNOFF_OUT)/xpdr.log || true
+	@echo "signoff: both configurations, logs in $(SIGNOFF_OUT)/xpdr.log and $(SIGNOFF_OUT)/xpdr_eco1.log"
+	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xpdr > $(SIGNOFF_OUT)/xpdr.log 2>&1 & \
+	  signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(SIGNOFF_OUT)/xpdr_eco1.log 2>&1 & \
+	  wait
+	@tail -n 40 $(SIGNOFF_OUT)/xpdr.log
+	@tail -n 40 $(SIGNOFF_OUT)/xpdr_eco1.log
 	$(MAKE) scan-sim xcheck NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
 	$(MAKE) ir-report IR_DIR=$(SIGNOFF_OUT)/xpdr/ir
-	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case
-	$(MAKE) closure closure-case
-	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr.log || { echo "signoff: not signed off"; exit 1; }
+	$(MAKE) closure
+	$(MAKE) scan-sim xcheck NETLIST=$(ECO_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(ECO_FLOW)/reports/scan_chains.txt \
+	  SIM_BUILD=build/testsims/eco1 RTL_FILES="$(ECO_RTL)"
+	$(MAKE) ir-report IR_DIR=$(ECO_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco1
+	$(MAKE) closure CLOSURE_BUILD=$(ECO_BUILD) CLOSURE_SIGNOFF=$(ECO_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco1
+	$(MAKE) eco1-equiv eco1-checksums
+	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case
+	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr.log || { echo "signoff: release 1.0 not signed off"; exit 1; }
+	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr_eco1.log || { echo "signoff: ECO 1 not signed off"; exit 1; }
+
+# The checksums of release 1.0's routed and final layout as this checkout rebuilds them.
+eco1-checksums: finish
+	@sha256sum $(BUILD)/route.def $(BUILD)/final/$(DESIGN_TOP).def $(BUILD)/final/$(DESIGN_TOP).gds \
+	  | tee build/reports/release10_checksums.txt
 
 # HAND-OFF FOLDER
 # Every view for chip integration in one folder, with a manifest of sizes and checksums.
 # The timing reports, the slack summary and the drop maps come from the last whole
 # sign-off run, which must have read this layout and these constraints, so make signoff
-# goes first.
+# goes first. The ECO's layout is the default; HANDOFF_LEVEL=release10 takes release 1.0's.
 HANDOFF := build/handoff
+HANDOFF_LEVEL ?= eco1
+ifeq ($(HANDOFF_LEVEL),release10)
+HANDOFF_FLOW = $(BUILD)
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/xpdr
+HANDOFF_VIEWS = views
+HANDOFF_IR_MAKE = IR_DIR=$(SIGNOFF_OUT)/xpdr/ir IR_OUT=build/ir
+HANDOFF_IR = build/ir
+else ifeq ($(HANDOFF_LEVEL),eco1)
+HANDOFF_FLOW = $(ECO_FLOW)
+HANDOFF_SIGNOFF = $(ECO_SIGNOFF_OUT)
+HANDOFF_VIEWS = eco1-views
+HANDOFF_IR_MAKE = IR_DIR=$(ECO_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco1
+HANDOFF_IR = build/ir_eco1
+else
+$(error HANDOFF_LEVEL is eco1 or release10, not $(HANDOFF_LEVEL))
+endif
 HANDOFF_RUN = python3 scripts/handoff.py --top $(DESIGN_TOP) --view-corners slow typ fast \
   --modes func shift mbist --timing-corners slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: handoff handoff-case
 
-handoff: views
-	@test -s $(SIGNOFF_OUT)/xpdr/report.json || \
-	  { echo "handoff: no sign-off run in $(SIGNOFF_OUT)/xpdr; run make signoff first"; exit 1; }
-	$(MAKE) ir-report IR_DIR=$(SIGNOFF_OUT)/xpdr/ir
-	$(HANDOFF_RUN) --flow $(BUILD) --signoff $(SIGNOFF_OUT)/xpdr --ir build/ir --out $(HANDOFF)
+handoff: $(HANDOFF_VIEWS)
+	@test -s $(HANDOFF_SIGNOFF)/report.json || \
+	  { echo "handoff: no sign-off run in $(HANDOFF_SIGNOFF); run make signoff first"; exit 1; }
+	$(MAKE) ir-report $(HANDOFF_IR_MAKE)
+	$(HANDOFF_RUN) --flow $(HANDOFF_FLOW) --signoff $(HANDOFF_SIGNOFF) --ir $(HANDOFF_IR) --out $(HANDOFF)
 
 # The hand-off must fail on a missing timing model, and on a sign-off run that read
-# another layout (here the routed DEF stands in for the final one).
+# another layout (here the routed DEF of release 1.0 stands in for the final one).
 HANDOFF_CASE := build/handoff_case
 
 handoff-case: handoff
 	@rm -rf $(HANDOFF_CASE)
 	@mkdir -p $(HANDOFF_CASE)/flow/final $(HANDOFF_CASE)/flow/views $(HANDOFF_CASE)/flow/reports
-	@for file in $(BUILD)/final/* $(BUILD)/views/* $(BUILD)/reports/scan_chains.txt; do \
-	  ln -s $(CURDIR)/$$file $(HANDOFF_CASE)/flow/$${file#$(BUILD)/}; done
+	@for file in $(HANDOFF_FLOW)/final/* $(HANDOFF_FLOW)/views/* $(HANDOFF_FLOW)/reports/scan_chains.txt; do \
+	  ln -s $(CURDIR)/$$file $(HANDOFF_CASE)/flow/$${file#$(HANDOFF_FLOW)/}; done
 	@rm $(HANDOFF_CASE)/flow/views/$(DESIGN_TOP)_fast.lib
-	@if $(HANDOFF_RUN) --flow $(HANDOFF_CASE)/flow --signoff $(SIGNOFF_OUT)/xpdr --ir build/ir \
+	@if $(HANDOFF_RUN) --flow $(HANDOFF_CASE)/flow --signoff $(HANDOFF_SIGNOFF) --ir $(HANDOFF_IR) \
 	    --out $(HANDOFF_CASE)/missing > $(HANDOFF_CASE)/missing.log 2>&1; then \
 	  echo "handoff-case: the missing timing model passed"; exit 1; fi
 	@grep -q '^handoff: FAIL 1 views missing .*_fast.lib' $(HANDOFF_CASE)/missing.log || \
 	  { cat $(HANDOFF_CASE)/missing.log; echo "handoff-case: the run failed, but not on the timing model"; exit 1; }
-	@ln -s $(CURDIR)/$(BUILD)/views/$(DESIGN_TOP)_fast.lib $(HANDOFF_CASE)/flow/views/
+	@ln -s $(CURDIR)/$(HANDOFF_FLOW)/views/$(DESIGN_TOP)_fast.lib $(HANDOFF_CASE)/flow/views/
 	@ln -sf $(CURDIR)/$(BUILD)/route.def $(HANDOFF_CASE)/flow/final/$(DESIGN_TOP).def
-	@if $(HANDOFF_RUN) --flow $(HANDOFF_CASE)/flow --signoff $(SIGNOFF_OUT)/xpdr --ir build/ir \
+	@if $(HANDOFF_RUN) --flow $(HANDOFF_CASE)/flow --signoff $(HANDOFF_SIGNOFF) --ir $(HANDOFF_IR) \
 	    --out $(HANDOFF_CASE)/stale > $(HANDOFF_CASE)/stale.log 2>&1; then \
 	  echo "handoff-case: the other layout passed"; exit 1; fi
 	@grep -q '^handoff: FAIL .*$(DESIGN_TOP).def differs' $(HANDOFF_CASE)/stale.log || \
 	  { cat $(HANDOFF_CASE)/stale.log; echo "handoff-case: the run failed, but not on the layout"; exit 1; }
 	@echo "handoff-case: both rejected as they must be"
+
+# ECO 1
+# Release 1.0's layout stays as the stages above build it. The ECO's RTL, model and
+# bench changes are patches applied to a copy, and its layout change is a script on
+# release 1.0's final database, timed on the sign-off's extraction of that database.
+ECO := eco/eco1
+ECO_BUILD := build/eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_PATCHES := $(ECO)/rtl.patch $(ECO)/bench.patch
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_PARASITICS := $(SIGNOFF_OUT)/xpdr_rc/parasitics
+ECO_CONFIG := signoff/xpdr_eco1.toml
+ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_eco1
+ECO_HOLD_MARGIN := 0.030
+ECO_SETUP_LISTED := 1.5
+
+.PHONY: eco1-source eco1-synth eco1-parasitics eco1-endpoints eco1 eco1-finish eco1-views eco1-front \
+  eco1-equiv eco1-bench-case
+
+eco1-source:
+	$(call stage,eco1_source,$(RTL_FILES) model/xpdr_model_pkg.sv $(wildcard tb/*.sv) design.json \
+	  $(ECO_PATCHES) scripts/eco_source.py,,$(ECO_SRC)/design.json, \
+	  python3 scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES))
+
+# The patched RTL's own synthesis, which the sign-off's equiv compares with the ECO's
+# netlist.
+eco1-synth: eco1-source
+	@mkdir -p $(ECO_BUILD)/synth
+	$(call stage,eco1_synth,$(ECO_RTL) $(SDC) tools/synth.tcl,$(DESIGN_TOP),$(ECO_BUILD)/synth/$(DESIGN_TOP).v, \
+	  env TOP=$(DESIGN_TOP) SDC=$(SDC) OUT_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL)" $(SYNTH_RUN))
+
+# The sign-off's extraction of release 1.0's final layout, one file for each corner.
+eco1-parasitics: finish
+	$(call stage,eco1_parasitics,$(BUILD)/final/$(DESIGN_TOP).def $(SIGNOFF_CONFIG),,$(ECO_PARASITICS)/fast_1p32V_m40C.spef, \
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(SIGNOFF_OUT)/xpdr_rc)
+
+# Every endpoint under the hold margin at the fast corner, and the setup slack that
+# pays for its delay cell at the slow one, one session for each mode and corner.
+ECO_TIMING_RUN = env ECO_DB=$(BUILD)/final/$(DESIGN_TOP).odb ECO_MODE=$(1) ECO_SDC=constraints/xpdr_$(1).sdc \
+  ECO_CORNER=$(2) ECO_SIDE=$(3) ECO_BELOW=$(4) ECO_SPEF=$(ECO_PARASITICS)/$(5).spef \
+  ECO_OUT=$(ECO_BUILD)/timing/$(1)_$(2).tsv $(PNR_RUN) $(ECO)/timing.tcl > $(ECO_BUILD)/timing/$(1)_$(2).log 2>&1
+ECO_MODES := func shift mbist
+
+eco1-endpoints: eco1-parasitics
+	@mkdir -p $(ECO_BUILD)/timing
+	$(call stage,eco1_endpoints,$(BUILD)/final/$(DESIGN_TOP).odb $(ECO_PARASITICS)/*.spef constraints/*.sdc \
+	  $(ECO)/timing.tcl scripts/eco_endpoints.py flow/xpdr/settings.tcl,margin=$(ECO_HOLD_MARGIN),$(ECO_BUILD)/endpoints.tsv, \
+	  { $(foreach mode,$(ECO_MODES),$(call ECO_TIMING_RUN,$(mode),fast,min,$(ECO_HOLD_MARGIN),fast_1p32V_m40C) & \
+	    $(call ECO_TIMING_RUN,$(mode),slow,max,$(ECO_SETUP_LISTED),slow_1p08V_125C) & ) wait; } && \
+	  for log in $(ECO_BUILD)/timing/*.log; do tail -1 $$log; grep -q '^eco timing: ' $$log || exit 1; done && \
+	  python3 scripts/eco_endpoints.py --hold $(ECO_BUILD)/timing/*_fast.tsv --setup $(ECO_BUILD)/timing/*_slow.tsv \
+	    --margin $(ECO_HOLD_MARGIN) --setup-listed $(ECO_SETUP_LISTED) --out $(ECO_BUILD)/endpoints.tsv)
+	@cat $(ECO_BUILD)/endpoints.tsv
+
+# The ECO on release 1.0's final database: epoch hold, hold margin and spare cells.
+eco1: eco1-endpoints
+	@mkdir -p $(ECO_FLOW)/reports
+	$(call stage,eco1,$(BUILD)/final/$(DESIGN_TOP).odb $(ECO_BUILD)/endpoints.tsv $(ECO_PARASITICS)/*.spef \
+	  $(ECO)/eco.tcl $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS) scripts/spef_core_nets.py,NUM_THREADS=$(NUM_THREADS),$(ECO_FLOW)/final/$(DESIGN_TOP).def, \
+	  env BUILD_DIR=$(CURDIR)/$(ECO_FLOW) ECO_START=$(BUILD)/final/$(DESIGN_TOP).odb ECO_PARASITICS=$(ECO_PARASITICS) \
+	    ECO_ENDPOINTS=$(ECO_BUILD)/endpoints.tsv $(PNR_RUN) $(ECO)/eco.tcl)
+	@cp $(BUILD)/reports/scan_chains.txt $(ECO_FLOW)/reports/scan_chains.txt
+	@if grep '^FAIL' $(ECO_FLOW)/reports/checks_eco1.txt; then echo "eco1: a flow check failed"; exit 1; fi
+
+eco1-finish: eco1
+	$(call stage,eco1_finish,$(ECO_FLOW)/final/$(DESIGN_TOP).def $(GDS_SCRIPTS),SEAL_MARGIN=70,$(ECO_FLOW)/final/$(DESIGN_TOP).gds, \
+	  env BUILD_DIR=$(CURDIR)/$(ECO_FLOW) DESIGN_TOP=$(DESIGN_TOP) SEAL_MARGIN=70 sh flow/lib/make_gds.sh)
+
+# The ECO's netlist against the patched RTL. The hints are release 1.0's synthesis, whose
+# names the ECO's netlist keeps.
+eco1-equiv: eco1 eco1-source
+	env TOP=$(DESIGN_TOP) RTL_FILES="$(ECO_RTL)" $(EQUIV_SCRIPT) $(ECO_BUILD)/equiv \
+	  $(ECO_FLOW)/final/$(DESIGN_TOP).v $(BUILD)/synth/stages
+
+# Lock, design, bench, mutants and coverage of the patched RTL, from the sources alone.
+eco1-front: eco1-source tables
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco1_front
+
+eco1-views: eco1-finish
+	$(call views_of,eco1_views,$(ECO_FLOW),$(ECO_FLOW)/eco1.spef)
+
+# The patched bench and model against release 1.0's RTL: the epoch_hold run must fail.
+ECO_CASE := $(ECO_BUILD)/case
+
+eco1-bench-case: tables
+	@python3 scripts/eco_source.py --out $(ECO_CASE) $(ECO)/bench.patch
+	@if signoff run $(ECO_CONFIG) -D source=$(ECO_CASE) --only bench --out $(SIGNOFF_OUT)/eco1_bench_case \
+	    > $(ECO_BUILD)/bench_case.log 2>&1; then \
+	  echo "eco1-bench-case: the new bench passed on release 1.0's RTL"; exit 1; fi
+	@grep -E 'FAIL|epoch_hold' $(ECO_BUILD)/bench_case.log | head -20
+	@grep -q 'FAIL.*bench' $(ECO_BUILD)/bench_case.log || \
+	  { echo "eco1-bench-case: the run failed, but not in the bench"; exit 1; }
+	@echo "eco1-bench-case: release 1.0's RTL fails the new bench, as it must"
+
