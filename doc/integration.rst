@@ -6,11 +6,36 @@ test program. These notes give what they must provide and what they can rely on.
 registers and formats are in the Molfetta-XPDR interface, and behaviour is in the
 Molfetta-XPDR specification.
 
-The layout handed off is that of sign-off run F, which ``make signoff`` made from a
-clean checkout of commit 7bb8edf (run record "Closure", section Whole sign-off, run F).
-Figures marked *run F* come from that run. Figures marked *run D* come from the run
-before it (commit a8b4a30), whose RTL, pad ring, die, placement and scan chains equal
-run F's; only the clock tree, repair and routing differ.
+Two releases exist. Release 1.0 is the layout of sign-off run F, which ``make signoff``
+made from a clean checkout of commit 7bb8edf (run record "Closure", section Whole
+sign-off, run F). Release 1.1 is ECO 1 on that layout (run record "ECO 1"): an epoch
+sample that is not scored is no longer latched, two hold paths gain margin, and 40
+spare-cell sets are placed for later metal-only changes. Its pad ring, pins, die,
+placement of every release 1.0 cell, clock tree and scan chains are those of release
+1.0. ``make handoff`` gathers release 1.1 by default, and release 1.0 with
+``HANDOFF_LEVEL=release10``; both rebuild from the same checkout. Figures marked
+*run F* come from release 1.0's run, and figures marked *run D* from the run before it
+(commit a8b4a30), whose RTL, pad ring, die, placement and scan chains equal run F's.
+
+Release 1.1
+-----------
+
+Epoch hold. In release 1.1 an epoch sample that arrives while a pass runs or while
+MBIST runs is neither scored nor latched by the links or the return, so the pass in
+progress finishes on the phases of its own epoch, and an armed return realignment
+waits for the next epoch sample that is not held. ``ERRORS.epoch_overrun`` is set as
+before. In release 1.0 such an epoch is latched by every enabled link and the return,
+so the links not yet differenced in that pass take its phases, and an armed
+realignment takes it. The host rule is the same for both: keep epochs more than a pass
+apart (``EPOCH_PERIOD`` of at least 2,048 samples). The ``ID`` register reads 0x5850_4452 in
+both releases, so software cannot tell them apart by a register.
+
+Spare cells. Forty sets of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_4``,
+``sg13g2_buf_4``, ``sg13g2_mux2_2`` and ``sg13g2_a21oi_2``, each with a ``sg13g2_tielo``
+holding its inputs, are named ``spare_00`` to ``spare_39``. Sixteen stand on a grid over
+the core, four in each link band, and six each over the loop unit and the phase
+measurement (specification, Spare cells). They appear in the netlist, the DEF, the GDS
+and LVS, and are marked do-not-touch.
 
 Hand-off views
 --------------
@@ -569,10 +594,12 @@ Open items
        from the bench would show.
      - 29 of 30 caught, 18 of 20 in control logic
      - run F
-   * - An epoch sample that arrives during a pass replaces the latched phases of the
-       links not yet differenced, so the host must keep epochs a pass apart.
+   * - Release 1.0 only: an epoch sample that arrives during a pass replaces the latched
+       phases of the links not yet differenced, so the host must keep epochs a pass
+       apart. Release 1.1 holds such an epoch, which is then lost and reported only by
+       ``ERRORS.epoch_overrun``.
      - ``EPOCH_PERIOD`` of at least 2,048 samples
-     - specification
+     - specification, Results
    * - A link reset in the 2nd to 64th sample after that link's dump has a result that
        depends on the clock cycle; the reference model does not model it.
      - none
