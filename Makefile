@@ -345,7 +345,7 @@ pad-load-case:
 # From a clean checkout: release 1.0's layout to GDS and ECO 1 on top of it, both
 # configurations side by side, then the project's own scripts on each final netlist
 # and on the drop files of each run.
-.PHONY: signoff eco1-checksums
+.PHONY: signoff eco1-checksums eco1-checksums-case
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -365,15 +365,38 @@ signoff: finish views eco1-finish eco1-synth eco1-views
 	  SIM_BUILD=build/testsims/eco1 RTL_FILES="$(ECO_RTL)"
 	$(MAKE) ir-report IR_DIR=$(ECO_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco1
 	$(MAKE) closure CLOSURE_BUILD=$(ECO_BUILD) CLOSURE_SIGNOFF=$(ECO_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco1
-	$(MAKE) eco1-equiv eco1-checksums
+	$(MAKE) eco1-equiv eco1-checksums eco1-checksums-case
 	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case
 	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr.log || { echo "signoff: release 1.0 not signed off"; exit 1; }
 	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr_eco1.log || { echo "signoff: ECO 1 not signed off"; exit 1; }
 
-# The checksums of release 1.0's routed and final layout as this checkout rebuilds them.
+# Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
+# those of commit 7bb8edf. The GDS writer stamps the time in the stream, so the GDS is
+# compared with those dates zeroed.
+RELEASE10_SUMS = $(ECO)/release10.sha256
+
 eco1-checksums: finish
-	@sha256sum $(BUILD)/route.def $(BUILD)/final/$(DESIGN_TOP).def $(BUILD)/final/$(DESIGN_TOP).gds \
-	  | tee build/reports/release10_checksums.txt
+	@mkdir -p build/reports
+	@sh scripts/release_checksums.sh $(BUILD) $(DESIGN_TOP) > build/reports/release10_checksums.txt
+	@cat build/reports/release10_checksums.txt
+	@grep -v '^#' $(RELEASE10_SUMS) | diff - build/reports/release10_checksums.txt > /dev/null || \
+	  { echo "eco1-checksums: release 1.0's layout differs from commit 7bb8edf's"; exit 1; }
+	@echo "eco1-checksums: release 1.0's layout equals commit 7bb8edf's"
+
+# The comparison must fail on another layout: here the routed DEF stands in for the
+# final one.
+eco1-checksums-case: finish
+	@rm -rf build/checksums_case && mkdir -p build/checksums_case/final
+	@ln -s $(CURDIR)/$(BUILD)/route.def build/checksums_case/route.def
+	@ln -s $(CURDIR)/$(BUILD)/route.def build/checksums_case/final/$(DESIGN_TOP).def
+	@ln -s $(CURDIR)/$(BUILD)/final/$(DESIGN_TOP).gds build/checksums_case/final/$(DESIGN_TOP).gds
+	@sh scripts/release_checksums.sh build/checksums_case $(DESIGN_TOP) > build/checksums_case/sums.txt
+	@if grep -v '^#' $(RELEASE10_SUMS) | diff - build/checksums_case/sums.txt > build/checksums_case/diff.txt; then \
+	  echo "eco1-checksums-case: the other layout passed"; exit 1; fi
+	@grep -q '^< .*final/$(DESIGN_TOP).def$$' build/checksums_case/diff.txt && \
+	  test $$(grep -c '^<' build/checksums_case/diff.txt) -eq 1 || \
+	  { echo "eco1-checksums-case: the comparison failed, but not on the final DEF alone"; exit 1; }
+	@echo "eco1-checksums-case: the other final DEF rejected as it must be"
 
 # HAND-OFF FOLDER
 # Every view for chip integration in one folder, with a manifest of sizes and checksums.
