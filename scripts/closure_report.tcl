@@ -67,7 +67,8 @@ set spef [expr {[info exists ::env(CLOSURE_SPEF)] && $::env(CLOSURE_SPEF) ne "" 
 read_spef [closure_file $spef]
 
 # The sign-off's extraction leaves out the nets between the I/O cells and their bond
-# pads, so drivers on those nets are counted apart and never fail the session.
+# pads, so drivers on those nets are counted apart and never fail the session. So are
+# outputs that drive nothing, such as those of spare cells, which carry no wire.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -76,6 +77,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
 }
 set unannotated 0
 set pad_side 0
+set open_outputs 0
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if {$name eq "" || [regexp {^Found } $name] || [regexp {unannotated} $name]} {
@@ -89,8 +91,21 @@ foreach line [split $annotation "\n"] {
     incr pad_side
     continue
   }
+  set nets [get_nets -quiet -of_objects $pins]
+  set loads {}
+  foreach net $nets {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "output"} {
+        lappend loads $pin
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    incr open_outputs
+    continue
+  }
   set on_pad 0
-  foreach net [get_nets -quiet -of_objects $pins] {
+  foreach net $nets {
     foreach load [get_pins -quiet -of_objects $net] {
       set master [get_property [get_property $load instance] ref_name]
       if {[regexp {^(sg13g2_IOPad|bondpad_)} $master]} {
@@ -104,8 +119,8 @@ foreach line [split $annotation "\n"] {
     incr unannotated
   }
 }
-if {$unannotated + $pad_side != $listed} {
-  closure_fail "unannotated drivers: $listed listed, [expr {$unannotated + $pad_side}] read"
+if {$unannotated + $pad_side + $open_outputs != $listed} {
+  closure_fail "unannotated drivers: $listed listed, [expr {$unannotated + $pad_side + $open_outputs}] read"
 }
 
 # CONSTRAINTS
@@ -136,6 +151,7 @@ puts $header "def $def"
 puts $header "spef $spef"
 puts $header "unannotated_drivers $unannotated"
 puts $header "pad_side_drivers_without_parasitics $pad_side"
+puts $header "open_outputs_without_load $open_outputs"
 foreach lib $libraries {
   puts $header "liberty $lib"
 }
