@@ -417,11 +417,13 @@ HANDOFF_SIGNOFF = $(ECO_SIGNOFF_OUT)
 HANDOFF_VIEWS = eco1-views
 HANDOFF_IR_MAKE = IR_DIR=$(ECO_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco1
 HANDOFF_IR = build/ir_eco1
+HANDOFF_RUN_FLAGS = --final $(ECO_FLOW)/final
 else
 $(error HANDOFF_LEVEL is eco1 or release10, not $(HANDOFF_LEVEL))
 endif
+# The ECO's sign-off run also read release 1.0's final DEF, its frozen start.
 HANDOFF_RUN = python3 scripts/handoff.py --top $(DESIGN_TOP) --view-corners slow typ fast \
-  --modes func shift mbist --timing-corners slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+  --modes func shift mbist --timing-corners slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C $(HANDOFF_RUN_FLAGS)
 
 .PHONY: handoff handoff-case
 

@@ -28,6 +28,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--flow", required=True, help="the flow's build folder")
+    parser.add_argument("--final", help="the final layout's folder as the sign-off configuration names it, "
+                        "where the sign-off run also read another layout (an ECO's start)")
     parser.add_argument("--signoff", required=True, help="the folder of a whole sign-off run")
     parser.add_argument("--ir", required=True, help="the IR report's folder")
     parser.add_argument("--view-corners", nargs="+", required=True)
@@ -79,7 +81,11 @@ def main():
     for mode in arguments.modes:
         compared[f"constraints/xpdr_{mode}.sdc"] = Path("constraints") / f"xpdr_{mode}.sdc"
     for suffix, path in compared.items():
-        recorded = [value for key, value in inputs.items() if key.endswith(suffix)]
+        if arguments.final and suffix.startswith("final/"):
+            named = f"{arguments.final}/{suffix[len('final/'):]}"
+            recorded = [value for key, value in inputs.items() if key == named]
+        else:
+            recorded = [value for key, value in inputs.items() if key.endswith(suffix)]
         if len(recorded) != 1:
             fail(f"{report_path} records {len(recorded)} inputs ending in {suffix}")
         if not path.is_file():
