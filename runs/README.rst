@@ -3,9 +3,12 @@ Runs
 
 The RTL is frozen at commit 43e41e4 (run record "RTL freeze").
 
-``signoff.csv`` is generated: the sign-off command wrote it with ``--record`` in run F
-(``make signoff SIGNOFF_FLAGS=--record``, run record "Closure"), and its check ``record`` holds
-later runs to it.
+The RTL of release 1.1 is release 1.0's with the patch of ECO 1 (run record "ECO 1").
+
+``signoff.csv`` is generated: the sign-off command wrote its ``xpdr`` rows with
+``--record`` in run F (``make signoff SIGNOFF_FLAGS=--record``, run record "Closure") and
+again, unchanged, in run G, which also wrote the ``xpdr_eco1`` rows (run record "ECO 1").
+Its check ``record`` holds later runs to it.
 
 One row per run that reached a stage and decided something. Slacks are at the slow
 corner (1.08 V, 125 C) with 5% derates and the constraints' uncertainty; before the
@@ -216,4 +219,23 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - main and density decks, 0
      - 55,616 synthesized
      - die 6.53 mm2
-
+   * - ECO 1 trials on a rebuilt release 1.0 (`010 <010_eco1.rst>`_)
+     - before a32820b, in a work tree
+     - ECO layout; frozen failed with the legaliser (81 start cells moved), passed with own sites
+     - +0.590
+     - 0
+     - +0.070
+     - 
+     - main and density decks, 0
+     - 55,890 synthesized
+     - die 6.53 mm2
+   * - sign-off run G, clean checkout, release 1.0 and ECO 1 (`010 <010_eco1.rst>`_)
+     - a32820b
+     - whole sign-off of both, SIGNOFF OPEN on electrical each
+     - +0.589 / +0.590
+     - 0
+     - +0.012 / +0.070
+     - 
+     - 0 / 0
+     - 55,616 / 55,890 synthesized
+     - die 6.53 mm2
