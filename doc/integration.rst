@@ -44,6 +44,10 @@ Hand-off views
 ``MANIFEST.txt`` there, with the size and SHA-256 of each file. It reuses the layout
 databases and the last whole sign-off run, and fails if a view is missing or if that
 run read another layout or other constraints, so ``make signoff`` must come first.
+The views are the same for both releases; the table names run F, and run G made
+release 1.1's, 35 files in 19 s from run G's build (``make handoff``), and release
+1.0's again with ``HANDOFF_LEVEL=release10``. Release 1.1's netlist, DEF, GDS and LVS
+hold the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -580,14 +584,18 @@ Open items
        project's ``make pad-load`` stands in.
      - 10.25 pF against 10 pF by the sign-off's count, 10.00 pF by the pad load check
      - run F
-   * - Two hold paths keep little margin at the fast corner: ``held_wdata[30]`` into the
-       results SRAM's ``A_DIN[62]``, and in shift ``adc_q[8]`` into the first scan flop
-       of its chain.
-     - +0.012 ns and +0.013 ns
-     - run F, ``make closure``
+   * - Release 1.0 only: two hold paths keep little margin at the fast corner,
+       ``held_wdata[30]`` into the results SRAM's ``A_DIN[62]``, and in shift ``adc_q[8]``
+       into the first scan flop of its chain. Release 1.1 gives each a delay cell.
+     - +0.012 ns and +0.013 ns; +0.092 and +0.098 ns in release 1.1
+     - run F, run G
    * - The register check of the final layout is not a full proof.
-     - 347 of 32,502 compare points rest on 20,000 random cycles
-     - run F
+     - 347 of 32,502 compare points rest on 20,000 random cycles (348 in release 1.1)
+     - run F, run G
+   * - Release 1.1: the bench places no epoch in the measurement reset, on a link's clear
+       or re-enable cycle, or at the exact start and end cycles of MBIST.
+     - none
+     - design review, ECO 1
    * - Three mutants survive: the saturation guard of the loop unit's age counter and the
        pass flag in the phase difference's capture condition, which no register setting
        reaches, and the scan-tail placeholder at the DAC mux, which only a scan shift

@@ -688,7 +688,7 @@ points, each moved just clear of a macro's halo or the keep-out where it fell in
 The band and unit areas are the boxes that hold the middle 80% of each unit's cells in
 x and in y. The ECO places the sets on free sites of release 1.0's routed layout, in
 place of fill cells, and no other cell moves. Where the rows are full the legaliser
-puts a cell further from its point (up to 202 um in the first ECO layout).
+puts a cell further from its point (up to 208 um in run G).
 
 Margins
 -------
