@@ -184,8 +184,8 @@ SPI frame during or across the chip reset           ignored up to the next rise 
 host memory access while MBIST runs                 zero with ``STATUS.mbist_busy``; writes dropped
 MBIST start during a pass                           MBIST waits for the pass to end
 MBIST start during a link dump                      the dump word is written or dropped whole; the order is free
-epoch during a pass or during MBIST, outside the   not scored; ``ERRORS.epoch_overrun`` set. Release 1.1:
-measurement reset                                   no link and not the return latches it, and an armed
+epoch in a pass or MBIST, no measurement reset      not scored; ``ERRORS.epoch_overrun`` set. Release 1.1:
+                                                    no link and not the return latches it, and an armed
                                                     realignment waits. Release 1.0: every enabled link and
                                                     the return latch it, and an armed realignment takes it
 epoch during the measurement reset                  not scored and not an overrun; latched, and an armed

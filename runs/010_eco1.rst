@@ -48,13 +48,13 @@ final stages. At 4 threads the layout repeats exactly, and ``make finish`` gave 
 same routed DEF, final DEF and GDS at commit 7bb8edf (a clean checkout, built once for
 this record) and at the ECO's commit a32820b (run G):
 
-====================================  ==================================================================
-file                                  SHA-256 at 7bb8edf and at a32820b
-====================================  ==================================================================
-``route.def``                         ``e3b1dec9f8ccd10b7297dc55ac113e26420cfa52108e9a67f830fe9dbd8d5bf2``
-``final/xpdr_chip.def``               ``3c894692505e0812b7259e05f725fa8208b22bcfbba92d1d96d31ad068d090f8``
-``final/xpdr_chip.gds``, dates zeroed ``0136a5e81f4e71b687337504a6b942d8f5be297b1cc9a6643502b12e743067f7``
-====================================  ==================================================================
+========================================  ==================================================================
+file                                      SHA-256 at 7bb8edf and at a32820b
+========================================  ==================================================================
+``route.def``                             ``e3b1dec9f8ccd10b7297dc55ac113e26420cfa52108e9a67f830fe9dbd8d5bf2``
+``final/xpdr_chip.def``                   ``3c894692505e0812b7259e05f725fa8208b22bcfbba92d1d96d31ad068d090f8``
+``final/xpdr_chip.gds``, dates zeroed     ``0136a5e81f4e71b687337504a6b942d8f5be297b1cc9a6643502b12e743067f7``
+========================================  ==================================================================
 
 The GDS writer stamps the time of the run into the stream's 452 library and structure
 headers, so the raw GDS files of the two builds differ in those bytes alone
@@ -96,15 +96,15 @@ corner with its worst setup slack at the slow one. Two endpoints were under it, 
 two of run F. Each got a ``sg13g2_dlygate4sd1_1`` (about 0.1 ns at the fast corner) in
 front of its pin; the diode beside the SRAM pin moved with the pin to the new net.
 
-========================================================  ======  ==============  ==============
-endpoint (fast corner, sign-off parasitics)               mode    release 1.0     release 1.1
-========================================================  ======  ==============  ==============
-results SRAM ``A_DIN[62]`` (from ``held_wdata[30]``)      func    +0.0118         +0.0917
-results SRAM ``A_DIN[62]``                                mbist   +0.0118         +0.0917
-results SRAM ``A_DIN[62]``                                shift   +0.0119         +0.0918
-``u_adc_fifo.entries[2][16]`` scan data (from ``adc_q[8]``)  shift   +0.0134         +0.0975
-worst hold of the layout                                  any     +0.0118         +0.0702
-========================================================  ======  ==============  ==============
+==============================================================  ======  ==============  ==============
+endpoint (fast corner, sign-off parasitics)                     mode    release 1.0     release 1.1
+==============================================================  ======  ==============  ==============
+results SRAM ``A_DIN[62]`` (from ``held_wdata[30]``)            func    +0.0118         +0.0917
+results SRAM ``A_DIN[62]``                                      mbist   +0.0118         +0.0917
+results SRAM ``A_DIN[62]``                                      shift   +0.0119         +0.0918
+``u_adc_fifo.entries[2][16]`` scan data (from ``adc_q[8]``)     shift   +0.0134         +0.0975
+worst hold of the layout                                        any     +0.0118         +0.0702
+==============================================================  ======  ==============  ==============
 
 Both endpoints had more than 1.5 ns of setup, so the delay cells cost nothing there.
 The new worst hold, +0.070 ns in shift, is ``adc_q[8]`` into ``u_adc_capture.sample_q[8]``,
@@ -119,23 +119,23 @@ Forty sets of the masters in ``flow/xpdr/eco.tcl`` (``sg13g2_nand2_2``,
 ``sg13g2_a21oi_2``), each with a ``sg13g2_tielo`` on all its inputs, with dont_touch
 set (specification, Spare cells). Their tie cells stand at:
 
-==========================  ====================================================================
-sets                        tie cell places, um (x, y)
-==========================  ====================================================================
-00 to 15, core grid         (589, 590) (1048, 593) (1503, 590) (1965, 590) (589, 1051)
-                            (1048, 1051) (1508, 1149) (2064, 998) (408, 1572) (1215, 1572)
-                            (1503, 1508) (1965, 1508) (589, 1966) (1046, 1969) (1506, 1966)
-                            (1883, 1966)
-16 to 27, link bands        (708, 1145) (1029, 1145) (1346, 1145) (1664, 1149) (660, 1365)
-                            (995, 1365) (1329, 1399) (1661, 1395) (866, 1803) (1161, 1807)
-                            (1453, 1746) (1749, 1750)
-28 to 33, loop unit         (1399, 1229) (1692, 1232) (1985, 1232) (1398, 1784) (1692, 1777)
-                            (1985, 1784)
-34 to 39, phase measurement (1539, 764) (1760, 764) (1979, 771) (1548, 1372) (1759, 1372)
-                            (1976, 1376)
-==========================  ====================================================================
+=============================  ====================================================================
+sets                           tie cell places, um (x, y)
+=============================  ====================================================================
+00 to 15, core grid            (589, 590) (1048, 593) (1503, 590) (1965, 590) (589, 1051)
+                               (1048, 1051) (1508, 1149) (2064, 998) (408, 1572) (1215, 1572)
+                               (1503, 1508) (1965, 1508) (589, 1966) (1046, 1969) (1506, 1966)
+                               (1883, 1966)
+16 to 27, link bands           (708, 1145) (1029, 1145) (1346, 1145) (1664, 1149) (660, 1365)
+                               (995, 1365) (1329, 1399) (1661, 1395) (866, 1803) (1161, 1807)
+                               (1453, 1746) (1749, 1750)
+28 to 33, loop unit            (1399, 1229) (1692, 1232) (1985, 1232) (1398, 1784) (1692, 1777)
+                               (1985, 1784)
+34 to 39, phase measurement    (1539, 764) (1760, 764) (1979, 771) (1548, 1372) (1759, 1372)
+                               (1976, 1376)
+=============================  ====================================================================
 
-Set 08's grid point fell on link 1's SRAM and moved to its west edge. The cell placed
+Set 08's grid point fell on a link SRAM and moved past the nearer side of its halo. The cell placed
 farthest from its point is ``spare_08_a21oi_2``, 208 um away, because the rows beside
 that SRAM are full.
 
