@@ -239,3 +239,13 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - 0 / 0
      - 55,616 / 55,890 synthesized
      - die 6.53 mm2
+   * - release run on run G's build, ECO 1 (`011 <011_release11.rst>`_)
+     - a32820b (checkout at 423c292)
+     - release, SIGNOFF FAIL on electrical
+     - +0.590
+     - 0
+     - +0.070
+     - 
+     - main and density decks, 0
+     - 55,890 synthesized
+     - die 6.53 mm2
