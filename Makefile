@@ -199,7 +199,7 @@ early: place
 equiv: place
 	env TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" $(EQUIV_SCRIPT) $(BUILD)/equiv $(BUILD)/place.v $(BUILD)/synth/stages
 
-ci: front flow-ci equiv early pad-load pad-load-case eco1-front eco1-bench-case
+ci: front flow-ci equiv early pad-load pad-load-case eco1-lock eco1-bench-case eco2-ci eco2-bench-case
 	@echo "ci: passed"
 
 # SIMULATIONS
@@ -342,22 +342,25 @@ pad-load-case:
 	@echo "pad-load-case: all three rejected as they must be"
 
 # WHOLE SIGN-OFF
-# From a clean checkout: release 1.0's layout to GDS and ECO 1 on top of it, both
-# configurations side by side, then the project's own scripts on each final netlist
-# and on the drop files of each run.
+# From a clean checkout: release 1.0's layout to GDS, ECO 1 on top of it and ECO 2 on
+# top of that, the three configurations side by side on a third of the cores each, then
+# the project's own scripts on each final netlist and on the drop files of each run.
 .PHONY: signoff eco1-checksums eco1-checksums-case
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 5
 
-signoff: finish views eco1-finish eco1-synth eco1-views
+signoff: finish views eco1-finish eco1-synth eco1-views eco2-finish eco2-synth eco2-views
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: both configurations, logs in $(SIGNOFF_OUT)/xpdr.log and $(SIGNOFF_OUT)/xpdr_eco1.log"
-	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xpdr > $(SIGNOFF_OUT)/xpdr.log 2>&1 & \
-	  signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(SIGNOFF_OUT)/xpdr_eco1.log 2>&1 & \
+	@echo "signoff: three configurations, logs in $(SIGNOFF_OUT)/xpdr.log, xpdr_eco1.log and xpdr_eco2.log"
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xpdr > $(SIGNOFF_OUT)/xpdr.log 2>&1 & \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(SIGNOFF_OUT)/xpdr_eco1.log 2>&1 & \
+	  signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT) > $(SIGNOFF_OUT)/xpdr_eco2.log 2>&1 & \
 	  wait
 	@tail -n 40 $(SIGNOFF_OUT)/xpdr.log
 	@tail -n 40 $(SIGNOFF_OUT)/xpdr_eco1.log
+	@tail -n 40 $(SIGNOFF_OUT)/xpdr_eco2.log
 	$(MAKE) scan-sim xcheck NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
 	$(MAKE) ir-report IR_DIR=$(SIGNOFF_OUT)/xpdr/ir
 	$(MAKE) closure
@@ -365,10 +368,15 @@ signoff: finish views eco1-finish eco1-synth eco1-views
 	  SIM_BUILD=build/testsims/eco1 RTL_FILES="$(ECO_RTL)"
 	$(MAKE) ir-report IR_DIR=$(ECO_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco1
 	$(MAKE) closure CLOSURE_BUILD=$(ECO_BUILD) CLOSURE_SIGNOFF=$(ECO_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco1
-	$(MAKE) eco1-equiv eco1-checksums eco1-checksums-case
+	$(MAKE) scan-sim xcheck NETLIST=$(ECO2_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(ECO2_FLOW)/reports/scan_chains.txt \
+	  SIM_BUILD=build/testsims/eco2 RTL_FILES="$(ECO2_RTL)"
+	$(MAKE) ir-report IR_DIR=$(ECO2_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco2
+	$(MAKE) closure CLOSURE_BUILD=$(ECO2_BUILD) CLOSURE_SIGNOFF=$(ECO2_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco2
+	$(MAKE) eco1-equiv eco1-checksums eco1-checksums-case eco2-equiv eco2-checksums eco2-checksums-case eco2-splice-case
 	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case
 	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr.log || { echo "signoff: release 1.0 not signed off"; exit 1; }
 	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr_eco1.log || { echo "signoff: ECO 1 not signed off"; exit 1; }
+	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr_eco2.log || { echo "signoff: ECO 2 not signed off"; exit 1; }
 
 # Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
 # those of commit 7bb8edf. The GDS writer stamps the time in the stream, so the GDS is
@@ -402,9 +410,10 @@ eco1-checksums-case: finish
 # Every view for chip integration in one folder, with a manifest of sizes and checksums.
 # The timing reports, the slack summary and the drop maps come from the last whole
 # sign-off run, which must have read this layout and these constraints, so make signoff
-# goes first. The ECO's layout is the default; HANDOFF_LEVEL=release10 takes release 1.0's.
+# goes first. ECO 2's layout is the default; HANDOFF_LEVEL=eco1 takes release 1.1's and
+# HANDOFF_LEVEL=release10 release 1.0's.
 HANDOFF := build/handoff
-HANDOFF_LEVEL ?= eco1
+HANDOFF_LEVEL ?= eco2
 ifeq ($(HANDOFF_LEVEL),release10)
 HANDOFF_FLOW = $(BUILD)
 HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/xpdr
@@ -418,10 +427,17 @@ HANDOFF_VIEWS = eco1-views
 HANDOFF_IR_MAKE = IR_DIR=$(ECO_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco1
 HANDOFF_IR = build/ir_eco1
 HANDOFF_RUN_FLAGS = --final $(ECO_FLOW)/final
+else ifeq ($(HANDOFF_LEVEL),eco2)
+HANDOFF_FLOW = $(ECO2_FLOW)
+HANDOFF_SIGNOFF = $(ECO2_SIGNOFF_OUT)
+HANDOFF_VIEWS = eco2-views
+HANDOFF_IR_MAKE = IR_DIR=$(ECO2_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco2
+HANDOFF_IR = build/ir_eco2
+HANDOFF_RUN_FLAGS = --final $(ECO2_FLOW)/final
 else
-$(error HANDOFF_LEVEL is eco1 or release10, not $(HANDOFF_LEVEL))
+$(error HANDOFF_LEVEL is eco2, eco1 or release10, not $(HANDOFF_LEVEL))
 endif
-# The ECO's sign-off run also read release 1.0's final DEF, its frozen start.
+# An ECO's sign-off run also read the final DEF of the release before it, its frozen start.
 HANDOFF_RUN = python3 scripts/handoff.py --top $(DESIGN_TOP) --view-corners slow typ fast \
   --modes func shift mbist --timing-corners slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C $(HANDOFF_RUN_FLAGS)
 
@@ -551,3 +567,138 @@ eco1-bench-case: tables
 	  { echo "eco1-bench-case: the run failed, but not in the bench"; exit 1; }
 	@echo "eco1-bench-case: release 1.0's RTL fails the new bench, as it must"
 
+
+# ECO 2
+# A metal-only change on release 1.1's final layout: the OR of irq is wired from the
+# spare gates that ECO 1 placed, on Metal1 to Metal4 alone. Its RTL, model and bench
+# changes are patches on top of ECO 1's.
+ECO2 := eco/eco2
+ECO2_BUILD := build/eco2
+ECO2_SRC := $(ECO2_BUILD)/src
+ECO2_FLOW := $(ECO2_BUILD)/flow
+ECO2_PATCHES := $(ECO_PATCHES) $(ECO2)/rtl.patch $(ECO2)/bench.patch
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+ECO2_PARASITICS := $(SIGNOFF_OUT)/xpdr_eco1_rc/parasitics
+ECO2_CONFIG := signoff/xpdr_eco2.toml
+ECO2_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_eco2
+# Layers whose masks release 1.2 reuses: Metal5, the top metals and the vias up to them.
+ECO2_HELD := Metal5,TopMetal1,TopMetal2,Via4,TopVia1,TopVia2
+
+.PHONY: eco1-lock eco2-ci eco2-source eco2-synth eco2-parasitics eco2 eco2-finish eco2-views eco2-front eco2-equiv \
+  eco2-bench-case eco2-checksums eco2-checksums-case eco2-splice-case picture-eco2
+
+eco2-source:
+	$(call stage,eco2_source,$(RTL_FILES) model/xpdr_model_pkg.sv $(wildcard tb/*.sv) design.json \
+	  $(ECO2_PATCHES) scripts/eco_source.py,,$(ECO2_SRC)/design.json, \
+	  python3 scripts/eco_source.py --out $(ECO2_SRC) $(ECO2_PATCHES))
+
+eco2-synth: eco2-source
+	@mkdir -p $(ECO2_BUILD)/synth
+	$(call stage,eco2_synth,$(ECO2_RTL) $(SDC) tools/synth.tcl,$(DESIGN_TOP),$(ECO2_BUILD)/synth/$(DESIGN_TOP).v, \
+	  env TOP=$(DESIGN_TOP) SDC=$(SDC) OUT_DIR=$(ECO2_BUILD)/synth RTL_FILES="$(ECO2_RTL)" $(SYNTH_RUN))
+
+# The sign-off's extraction of release 1.1's final layout, one file for each corner.
+eco2-parasitics: eco1-finish eco1-source eco1-synth
+	$(call stage,eco2_parasitics,$(ECO_FLOW)/final/$(DESIGN_TOP).def $(ECO_CONFIG),,$(ECO2_PARASITICS)/fast_1p32V_m40C.spef, \
+	  signoff run $(ECO_CONFIG) --only parasitics --out $(SIGNOFF_OUT)/xpdr_eco1_rc)
+
+# The route runs in a scratch copy in which the nets that only gain a load hold their
+# old wire; the routes are then spliced into release 1.1's DEF, which the last session
+# checks and times.
+ECO2_RUN = env BUILD_DIR=$(CURDIR)/$(ECO2_FLOW) ECO_START=$(ECO_FLOW)/final/$(DESIGN_TOP).odb \
+    ECO_PARASITICS=$(ECO2_PARASITICS) ECO_SCRATCH=$(ECO2_FLOW)/scratch $(PNR_RUN) $(ECO2)/eco.tcl && \
+  python3 scripts/eco_splice.py --start $(ECO_FLOW)/final/$(DESIGN_TOP).def --routed $(ECO2_FLOW)/scratch/routed.def \
+    --branches $(ECO2_FLOW)/scratch/branches.tsv --held $(ECO2_HELD) --out $(ECO2_FLOW)/scratch/spliced.def \
+    --report $(ECO2_FLOW)/reports/eco2_splice.txt && \
+  env BUILD_DIR=$(CURDIR)/$(ECO2_FLOW) ECO_DEF=$(ECO2_FLOW)/scratch/spliced.def $(PNR_RUN) $(ECO2)/check.tcl
+
+eco2: eco2-parasitics
+	@mkdir -p $(ECO2_FLOW)/reports
+	$(call stage,eco2,$(ECO_FLOW)/final/$(DESIGN_TOP).odb $(ECO_FLOW)/final/$(DESIGN_TOP).def $(ECO2_PARASITICS)/*.spef \
+	  $(ECO2)/eco.tcl $(ECO2)/check.tcl scripts/eco_splice.py $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS) scripts/spef_core_nets.py, \
+	  NUM_THREADS=$(NUM_THREADS) held=$(ECO2_HELD),$(ECO2_FLOW)/final/$(DESIGN_TOP).def,$(ECO2_RUN))
+	@cp $(ECO_FLOW)/reports/scan_chains.txt $(ECO2_FLOW)/reports/scan_chains.txt
+	@cat $(ECO2_FLOW)/reports/eco2_splice.txt
+	@if grep '^FAIL' $(ECO2_FLOW)/reports/checks_eco2.txt $(ECO2_FLOW)/reports/checks_eco2_final.txt; then \
+	  echo "eco2: a flow check failed"; exit 1; fi
+
+eco2-finish: eco2
+	$(call stage,eco2_finish,$(ECO2_FLOW)/final/$(DESIGN_TOP).def $(GDS_SCRIPTS),SEAL_MARGIN=70,$(ECO2_FLOW)/final/$(DESIGN_TOP).gds, \
+	  env BUILD_DIR=$(CURDIR)/$(ECO2_FLOW) DESIGN_TOP=$(DESIGN_TOP) SEAL_MARGIN=70 sh flow/lib/make_gds.sh)
+
+eco2-views: eco2-finish
+	$(call views_of,eco2_views,$(ECO2_FLOW),$(ECO2_FLOW)/eco2.spef)
+
+eco2-equiv: eco2 eco2-source
+	env TOP=$(DESIGN_TOP) RTL_FILES="$(ECO2_RTL)" $(EQUIV_SCRIPT) $(ECO2_BUILD)/equiv \
+	  $(ECO2_FLOW)/final/$(DESIGN_TOP).v $(BUILD)/synth/stages
+
+# CI keeps ECO 1's lock and bench case; ECO 2's bench holds ECO 1's change as well.
+eco1-lock: eco1-source
+	signoff run $(ECO_CONFIG) --only lock --out $(SIGNOFF_OUT)/eco1_lock
+
+eco2-ci: eco2-source tables
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_ci
+
+eco2-front: eco2-source tables
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco2_front
+
+# ECO 2's bench and model against release 1.1's RTL: the new irq run must fail.
+ECO2_CASE := $(ECO2_BUILD)/case
+
+eco2-bench-case: tables
+	@python3 scripts/eco_source.py --out $(ECO2_CASE) $(ECO_PATCHES) $(ECO2)/bench.patch
+	@if signoff run $(ECO2_CONFIG) -D source=$(ECO2_CASE) --only bench --out $(SIGNOFF_OUT)/eco2_bench_case \
+	    > $(ECO2_BUILD)/bench_case.log 2>&1; then \
+	  echo "eco2-bench-case: the new bench passed on release 1.1's RTL"; exit 1; fi
+	@grep -E 'FAIL|irq' $(ECO2_BUILD)/bench_case.log | head -20
+	@grep -q 'FAIL.*bench' $(ECO2_BUILD)/bench_case.log || \
+	  { echo "eco2-bench-case: the run failed, but not in the bench"; exit 1; }
+	@echo "eco2-bench-case: release 1.1's RTL fails the new bench, as it must"
+
+# Release 1.1's final DEF and GDS as this checkout rebuilds them must equal those of
+# commit a32820b, the GDS with its header dates zeroed.
+RELEASE11_SUMS = $(ECO2)/release11.sha256
+
+eco2-checksums: eco1-finish
+	@mkdir -p build/reports
+	@sh scripts/release_checksums.sh $(ECO_FLOW) $(DESIGN_TOP) final > build/reports/release11_checksums.txt
+	@cat build/reports/release11_checksums.txt
+	@grep -v '^#' $(RELEASE11_SUMS) | diff - build/reports/release11_checksums.txt > /dev/null || \
+	  { echo "eco2-checksums: release 1.1's layout differs from commit a32820b's"; exit 1; }
+	@echo "eco2-checksums: release 1.1's layout equals commit a32820b's"
+
+# The comparison must fail on another layout: here ECO 2's final DEF stands in for
+# release 1.1's.
+eco2-checksums-case: eco1-finish eco2
+	@rm -rf build/checksums_case11 && mkdir -p build/checksums_case11/final
+	@ln -s $(CURDIR)/$(ECO2_FLOW)/final/$(DESIGN_TOP).def build/checksums_case11/final/$(DESIGN_TOP).def
+	@ln -s $(CURDIR)/$(ECO_FLOW)/final/$(DESIGN_TOP).gds build/checksums_case11/final/$(DESIGN_TOP).gds
+	@sh scripts/release_checksums.sh build/checksums_case11 $(DESIGN_TOP) final > build/checksums_case11/sums.txt
+	@if grep -v '^#' $(RELEASE11_SUMS) | diff - build/checksums_case11/sums.txt > build/checksums_case11/diff.txt; then \
+	  echo "eco2-checksums-case: the other layout passed"; exit 1; fi
+	@grep -q '^< .*final/$(DESIGN_TOP).def$$' build/checksums_case11/diff.txt && \
+	  test $$(grep -c '^<' build/checksums_case11/diff.txt) -eq 1 || \
+	  { echo "eco2-checksums-case: the comparison failed, but not on the final DEF alone"; exit 1; }
+	@echo "eco2-checksums-case: the other final DEF rejected as it must be"
+
+# The splice must refuse a route that changed a held layer: here one Metal5 wire of the
+# scratch route moves by a track.
+ECO2_SPLICE_CASE := $(ECO2_BUILD)/splice_case
+
+eco2-splice-case: eco2
+	@rm -rf $(ECO2_SPLICE_CASE) && mkdir -p $(ECO2_SPLICE_CASE)
+	@python3 tests/cases/eco2/move_metal5.py $(ECO2_FLOW)/scratch/routed.def $(ECO2_SPLICE_CASE)/routed.def
+	@if python3 scripts/eco_splice.py --start $(ECO_FLOW)/final/$(DESIGN_TOP).def --routed $(ECO2_SPLICE_CASE)/routed.def \
+	    --branches $(ECO2_FLOW)/scratch/branches.tsv --held $(ECO2_HELD) --out $(ECO2_SPLICE_CASE)/spliced.def \
+	    --report $(ECO2_SPLICE_CASE)/report.txt > $(ECO2_SPLICE_CASE)/splice.log 2>&1; then \
+	  echo "eco2-splice-case: the moved Metal5 wire passed"; exit 1; fi
+	@grep -q '^eco splice: 2 pieces on held layers changed' $(ECO2_SPLICE_CASE)/splice.log || \
+	  { tail -3 $(ECO2_SPLICE_CASE)/splice.log; echo "eco2-splice-case: the splice failed, but not on the held layer"; exit 1; }
+	@echo "eco2-splice-case: the moved Metal5 wire rejected as it must be"
+
+picture-eco2: eco2-finish
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def \
+	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_final.png \
+	  openroad -no_splash -exit flow/lib/picture.tcl

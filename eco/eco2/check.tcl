@@ -1,0 +1,58 @@
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/lib/modes.tcl
+source flow/xpdr/clock.tcl
+source flow/xpdr/route.tcl
+source flow/lib/hooks.tcl
+flow_start_checks eco2_final
+
+foreach name {ECO_DEF} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    flow_fail "$name is not set"
+  }
+}
+set reports $::build_dir/reports
+set block_name xpdr_chip
+
+# DESIGN
+# The spliced DEF: release 1.1's layout with the ECO's routes.
+flow_read_libraries
+read_def $::env(ECO_DEF)
+source $::rc_script
+flow_hook after_read
+flow_read_modes
+set block [ord::get_db_block]
+flow_check_supply_pins
+
+# ROUTING CHECKS
+# The router counts the violations that are there and routes nothing.
+detailed_route -check_only -output_drc $reports/eco2_drc.rpt
+set opens [check_wiring -verbose]
+flow_verdict wiring [expr {$opens == 0}] "$opens opens or dead ends"
+set violations [check_antennas -report_file $reports/eco2_antenna.rpt]
+flow_verdict antenna [expr {$violations == 0}] "$violations nets"
+set failed [catch {check_placement -verbose} result]
+flow_verdict placement [expr {!$failed}] [expr {$failed ? $result : "legal"}] 1
+
+# FINAL FILES
+file mkdir $::build_dir/final
+write_db $::build_dir/final/$block_name.odb
+file copy -force $::env(ECO_DEF) $::build_dir/final/$block_name.def
+write_verilog $::build_dir/final/$block_name.v
+flow_check_route $reports/eco2_drc.rpt $::build_dir/final/$block_name.def
+
+# TIMING ON EXTRACTED WIRES
+# As after routing: the router's extraction, without the pad-to-bond-pad nets.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::extraction_rules
+write_spef $::build_dir/eco2.spef
+exec python3 scripts/spef_core_nets.py $::build_dir/eco2.spef $::build_dir/eco2_core.spef
+read_spef $::build_dir/eco2_core.spef
+set ::timing_parasitics_ready 1
+flow_report_modes eco2
+flow_capture $reports/eco2_irq.rpt {
+  report_checks -to [get_ports irq] -path_delay max -corner slow -format full -digits 3
+  report_checks -to [get_ports irq] -path_delay max -corner fast -format full -digits 3
+}
+set ::stage eco2
+source flow/lib/report_timing.tcl
