@@ -56,12 +56,15 @@ set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # ASYNCHRONOUS PINS
-# rst_n and pps are synchronized on chip and irq is a level that the host polls, so
-# each is bounded rather than timed to a clock edge. The zero input delay only lets
-# the bound apply.
+# rst_n and pps are synchronized on chip, so each is bounded rather than timed to a
+# clock edge. The zero input delay only lets the bound apply.
 set_input_delay -clock clk 0.0 [get_ports {rst_n pps}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n pps}]
 set_false_path -hold -from [get_ports {rst_n pps}]
+
+# irq is a level that the host reads. Since release 1.2 it is results_ready or any
+# ERRORS bit through an OR without a register, which can pulse low when one source
+# clears as another sets, so it is bounded rather than timed to a clock edge.
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 

@@ -68,10 +68,14 @@ set_max_delay 18.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clo
 set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
-# rst_n and pps stay asynchronous in shift; irq is a level
+# rst_n and pps stay asynchronous in shift
 set_input_delay -clock clk 0.0 [get_ports {rst_n pps}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n pps}]
 set_false_path -hold -from [get_ports {rst_n pps}]
+
+# irq carries no chain. It is a level, results_ready or any ERRORS bit through an OR
+# without a register since release 1.2, and in shift it follows those flops as the
+# chains pass through them, so it is bounded as in functional mode.
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 

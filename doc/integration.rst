@@ -6,16 +6,19 @@ test program. These notes give what they must provide and what they can rely on.
 registers and formats are in the Molfetta-XPDR interface, and behaviour is in the
 Molfetta-XPDR specification.
 
-Two releases exist. Release 1.0 is the layout of sign-off run F, which ``make signoff``
+Three releases exist. Release 1.0 is the layout of sign-off run F, which ``make signoff``
 made from a clean checkout of commit 7bb8edf (run record "Closure", section Whole
 sign-off, run F). Release 1.1 is ECO 1 on that layout (run record "ECO 1"): an epoch
 sample that is not scored is no longer latched, two hold paths gain margin, and 40
 spare-cell sets are placed for later metal-only changes. Its pad ring, pins, die,
 placement of every release 1.0 cell, clock tree and scan chains are those of release
-1.0. ``make handoff`` gathers release 1.1 by default, and release 1.0 with
-``HANDOFF_LEVEL=release10``; both rebuild from the same checkout. Figures marked
-*run F* come from release 1.0's run, and figures marked *run D* from the run before it
-(commit a8b4a30), whose RTL, pad ring, die, placement and scan chains equal run F's.
+1.0. Release 1.2 is ECO 2 on release 1.1 (run record "ECO 2"), made in the metal
+layers alone, in which ``irq`` also signals the ``ERRORS`` bits. No cell is added,
+removed or moved, and release 1.1's base layers, Metal5, TopMetal1 and TopMetal2 are
+reused unchanged. All three releases rebuild from the same checkout (Release 1.2).
+Figures marked *run F* come from release 1.0's run, and figures marked *run D* from the
+run before it (commit a8b4a30), whose RTL, pad ring, die, placement and scan chains
+equal run F's.
 
 Release 1.1
 -----------
@@ -37,6 +40,54 @@ the core, four in each link band, and six each over the loop unit and the phase
 measurement (specification, Spare cells). They appear in the netlist, the DEF, the GDS
 and LVS, and are marked do-not-touch.
 
+Release 1.2
+-----------
+
+Interrupt. In release 1.2 ``irq`` is high while ``STATUS.results_ready`` or any
+``ERRORS`` bit is set, and low when all of them are clear, so a fault such as an epoch
+held during a pass reaches the host without a poll. In releases 1.0 and 1.1 ``irq`` is
+``STATUS.results_ready`` alone. ``IRQ_CLEAR`` and the W1C clear of ``ERRORS`` keep their
+meaning, so the host lowers ``irq`` by clearing every source it finds set. The ``clk``
+rise at which each source changes, and ``irq`` with it within its 8 ns bound, is given in
+the specification (Interrupt). Everything else behaves as in release 1.1, and ``ID``
+still reads 0x5850_4452.
+
+Glitch. The OR that makes ``irq`` is built from spare gates and has no register, so
+``irq`` can pulse low when one source clears at the same ``clk`` rise at which another
+sets, for example when an ``IRQ_CLEAR`` takes effect as an ``ERRORS`` bit sets. The host
+must therefore:
+
+* treat ``irq`` as a level;
+* after each ``IRQ_CLEAR`` or ``ERRORS`` write, read ``STATUS`` and ``ERRORS`` again
+  before it leaves its handler, and handle what it finds, because a source that set
+  meanwhile keeps ``irq`` high with no new rising edge;
+* on an edge-triggered input, count no pulses, because an edge shows only that some
+  source may be set.
+
+In every release ``IRQ_CLEAR`` also clears the flag of a pass that ended after the host
+last read ``STATUS``, so a host that must see every epoch compares ``EPOCH_COUNT`` with
+the epochs it has read.
+
+Test. The ``irq`` pad has no test-mode mux. In scan shift the pin follows what the
+chains shift through the results-ready flop and, in release 1.2, the five ``ERRORS``
+flops, and pulses as they change together, so the test program should mask it there.
+
+Spare cells. The OR uses six spare gates of the two sets nearest the ``ERRORS`` flops,
+the ``results_ready`` flop and the point at which ``irq``'s buffer chain to its pad
+begins: the NOR2, AOI21, NAND2 and inverter of ``spare_34`` and the NOR2 and NAND2 of
+``spare_35``. The spare inputs it uses leave the tie net. The other 38 sets are left
+whole for later changes, and the unused gates of the two sets in use (the buffer and
+MUX2 of ``spare_34``, and the buffer, inverter, MUX2 and AOI21 of ``spare_35``) stay
+tied and can serve as well. The new wiring is
+on Metal1 to Metal4 and Via1 to Via3, so Metal5, TopMetal1, TopMetal2 and their vias
+keep release 1.1's masks (specification, Spare cells). The spare sets hold no
+flip-flop, so a change that needs a register can't be made in metal alone in this chip.
+It needs new base layers.
+
+Builds. Releases 1.0 and 1.1 stay buildable from the same checkout as release 1.2.
+``make handoff`` gathers release 1.2's views by default, release 1.1's with
+``HANDOFF_LEVEL=eco1`` and release 1.0's with ``HANDOFF_LEVEL=release10``.
+
 Hand-off views
 --------------
 
@@ -44,10 +95,10 @@ Hand-off views
 ``MANIFEST.txt`` there, with the size and SHA-256 of each file. It reuses the layout
 databases and the last whole sign-off run, and fails if a view is missing or if that
 run read another layout or other constraints, so ``make signoff`` must come first.
-The views are the same for both releases; the table names run F, and run G made
-release 1.1's, 35 files in 19 s from run G's build (``make handoff``), and release
-1.0's again with ``HANDOFF_LEVEL=release10``. Release 1.1's netlist, DEF, GDS and LVS
-hold the spare cells.
+The views are the same for every release, and the table names run F. Run G's build
+gave release 1.1's views, 35 files in 19 s, and release 1.0's again. The netlist, DEF,
+GDS and LVS of releases 1.1 and 1.2 hold the spare cells, and those of release 1.2 also
+the OR wired from them.
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +359,7 @@ must run while it is released. The SPI frame logic on ``spi_sck`` is held in res
 #. Write the link settings, the epoch source and period, the return settings and the
    candidates, then enable the links.
 #. Results arrive after each epoch, with ``irq`` high until ``IRQ_CLEAR`` is written.
+   In release 1.2 ``irq`` is also high while an ``ERRORS`` bit is set (Release 1.2).
 
 Each domain can be reset alone from ``CTRL`` (Molfetta-XPDR specification, Resets).
 A soft reset acts while its bit is 1 and ends when the host writes it back to 0.
@@ -395,7 +447,8 @@ because the specification gives no board driver.
    * - ``irq``
      - out
      - none
-     - level, held until cleared
+     - level, held until cleared. It changes within 8 ns of the clock at its source
+       flop, and in release 1.2 it can pulse low (see Release 1.2)
      - 10 pF
    * - ``rst_n``, ``pps``
      - in
@@ -534,11 +587,12 @@ neither ``adc_clk`` nor a test pin.
      - fail: results SRAM
 
 Links keep tracking during MBIST, but their dump words are not written, and an epoch
-that arrives is not scored and sets ``ERRORS.epoch_overrun``. Every bench run clears
-the memories by MBIST and checks its status. The bench's ``mbist_faults`` run plants
-stuck-at and address-decoder faults in the SRAM models and checks that each sets its
-own macro's fail bit and no other, and that the chip works normally afterwards. Every
-run passes on the synthesized and final netlists (run F, gatesim 24 of 24).
+that arrives is not scored and sets ``ERRORS.epoch_overrun``, which raises ``irq`` in
+release 1.2. Every bench run clears the memories by MBIST and checks its status. The
+bench's ``mbist_faults`` run plants stuck-at and address-decoder faults in the SRAM
+models and checks that each sets its own macro's fail bit and no other, and that the
+chip works normally afterwards. Every run passes on the synthesized and final netlists
+(run F, gatesim 24 of 24).
 
 North-east keep-out
 -------------------
@@ -608,6 +662,11 @@ Open items
        ``ERRORS.epoch_overrun``.
      - ``EPOCH_PERIOD`` of at least 2,048 samples
      - specification, Results
+   * - Release 1.2: ``irq`` can pulse low when one source clears at the ``clk`` rise at
+       which another sets, because the OR that makes it has no register. The host reads
+       ``STATUS`` and ``ERRORS`` again after each clearing write.
+     - a pulse over within the 8 ns bound
+     - specification, Interrupt
    * - A link reset in the 2nd to 64th sample after that link's dump has a result that
        depends on the clock cycle; the reference model does not model it.
      - none

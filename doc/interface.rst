@@ -26,7 +26,8 @@ pin             direction  pad                       function
 ``spi_cs_n``    in         sg13g2_IOPadIn            SPI chip select, active low
 ``spi_mosi``    in         sg13g2_IOPadIn            SPI data in
 ``spi_miso``    out        sg13g2_IOPadTriOut16mA    SPI data out, driven while ``spi_cs_n`` is low
-``irq``         out        sg13g2_IOPadOut16mA       results ready, high until cleared
+``irq``         out        sg13g2_IOPadOut16mA       results ready, high until cleared, and in release
+                                                     1.2 also while any ``ERRORS`` bit is set
 ==============  =========  ========================  ==================================================
 
 The ring also holds 6 core VDD, 6 core VSS, 3 IOVDD and 3 IOVSS pads, 70 pads in all.
@@ -83,8 +84,10 @@ address  name              type  fields
 0x0002   ``STATUS``        RO    [3:0] link_busy, [4] sample_busy, [5] meas_busy,
                                  [6] pass_active, [7] results_ready, [8] mbist_busy
 0x0003   ``ERRORS``        W1C   [0] dac_underflow, [1] adc_overflow, [2] cand_write_refused,
-                                 [3] cand_read_refused, [4] epoch_overrun
-0x0004   ``IRQ_CLEAR``     WO    writing bit 0 as 1 clears results_ready
+                                 [3] cand_read_refused, [4] epoch_overrun; in release 1.2 any
+                                 bit set holds ``irq`` high
+0x0004   ``IRQ_CLEAR``     WO    writing bit 0 as 1 clears results_ready, and ``irq`` with it
+                                 unless an ``ERRORS`` bit is set (release 1.2)
 0x0005   ``EPOCH_CTRL``    RW    [0] source: 0 = ``pps``, 1 = internal counter
 0x0006   ``EPOCH_PERIOD``  RW    [31:0] internal epoch period in samples, at least 2,048
 0x0007   ``RETURN_CTRL``   RW    [0] enable, [2:1] return link; a write arms realignment
@@ -106,7 +109,9 @@ address  name              type  fields
 
 Reset values are zero except where stated. Bits and pages of links at or above
 ``LINK_COUNT`` (link 3 in this chip) read zero and ignore writes. ``ERRORS`` bits are set by the hardware and
-cleared by writing 1.
+cleared by writing 1. ``irq`` is high while ``STATUS.results_ready`` is set, and in release
+1.2 also while any ``ERRORS`` bit is set. The cycles at which it changes are in the
+specification (Interrupt).
 
 Link registers
 ~~~~~~~~~~~~~~
@@ -184,17 +189,30 @@ SPI frame during or across the chip reset           ignored up to the next rise 
 host memory access while MBIST runs                 zero with ``STATUS.mbist_busy``; writes dropped
 MBIST start during a pass                           MBIST waits for the pass to end
 MBIST start during a link dump                      the dump word is written or dropped whole; the order is free
-epoch in a pass or MBIST, no measurement reset      not scored; ``ERRORS.epoch_overrun`` set. Release 1.1:
-                                                    no link and not the return latches it, and an armed
-                                                    realignment waits. Release 1.0: every enabled link and
-                                                    the return latch it, and an armed realignment takes it
+epoch in a pass or MBIST, no measurement reset      not scored; ``ERRORS.epoch_overrun`` set. Releases 1.1
+                                                    and 1.2: no link and not the return latches it, and an
+                                                    armed realignment waits. Release 1.0: every enabled link
+                                                    and the return latch it, and an armed realignment takes
+                                                    it
 epoch during the measurement reset                  not scored and not an overrun; latched, and an armed
-                                                    realignment takes it (both releases)
+                                                    realignment takes it (every release)
 two epoch requests before the epoch sample          one epoch
+error event in the cycle of an ``ERRORS`` write     the bit stays set, whatever the write holds
+pass end as ``IRQ_CLEAR`` takes effect              a pass whose last cycle is the one in which the clear
+                                                    acts keeps ``STATUS.results_ready`` set. One that ends a
+                                                    cycle earlier has it cleared, and ``EPOCH_COUNT`` shows
+                                                    the pass
+an ``ERRORS`` bit set with ``results_ready``        release 1.2: ``irq`` stays high until both are clear, in
+                                                    either order. Releases 1.0 and 1.1: ``irq`` follows
+                                                    ``results_ready`` alone
+one ``irq`` source clears as another sets           release 1.2: ``irq`` can pulse low, over within the 8 ns
+                                                    bound, so the host reads ``STATUS`` and ``ERRORS`` again
+                                                    after each clearing write. Releases 1.0 and 1.1 have one
+                                                    source
 ==================================================  =========================================================
 
 A read frame prefetches its next word, so a read that is cut short can still set
-``cand_read_refused``.
+``cand_read_refused``, which raises ``irq`` in release 1.2.
 
 Result format
 -------------

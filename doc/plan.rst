@@ -433,9 +433,10 @@ word  contents
 ``epoch_count`` counts the epochs that were scored, from 0 after a measurement reset;
 word 0 carries the count before the increment, so the first epoch after the reset
 writes 0 and ``EPOCH_COUNT`` then reads 1.
-When the last link's words are written, the results-ready flag rises and drives
-``irq`` until the host clears it. An epoch sample that arrives while a pass runs, or
-while MBIST runs, is not scored and sets the sticky epoch-overrun bit.
+When the last link's words are written, the results-ready flag rises and stays set
+until the host clears it. It drives ``irq`` (Interrupt). An epoch sample that arrives
+while a pass runs, or while MBIST runs, is not scored and sets the sticky epoch-overrun
+bit.
 
 Epoch hold (release 1.1). An epoch sample that sets the epoch-overrun bit is not
 latched either. ``phase_meas`` raises ``epoch_hold`` while a pass runs or MBIST runs,
@@ -477,6 +478,88 @@ word is two 32-bit halves, written with the macro's bit mask.
 
 SRAM read data is registered at the macro's pins and is valid two cycles after the
 request cycle.
+
+Interrupt
+---------
+
+``irq`` is a level. In releases 1.0 and 1.1 it is the results-ready flag
+(``STATUS.results_ready``) alone, and the host sees a fault only by polling ``ERRORS``.
+In release 1.2 (ECO 2) ``irq`` is high while the results-ready flag or any ``ERRORS`` bit
+is set, and low when all of them are clear. ``IRQ_CLEAR`` still clears the flag alone, a
+write of 1 to an ``ERRORS`` bit still clears that bit, ``STATUS`` reads as before, and
+every other behaviour is unchanged. What this document gives for release 1.1 therefore
+holds for release 1.2 as well.
+
+The source flops change at the ``clk`` rises below, in every release. For a host access,
+*h* is the rise at which the first flop of the request synchronizer takes the request
+that the SPI frame logic toggles on one of these ``spi_sck`` rises:
+
+* the one that samples the last bit of a write word;
+* the one that samples the last bit of a read header;
+* the one that samples the first bit of a read word, for the word after it.
+
+Normally *h* is the first ``clk`` rise after that ``spi_sck`` rise, and one later when the
+toggle falls inside the flop's setup window. The register file takes the access in the
+cycle that begins at rise *h* + 2. For the two FIFO flags, *c* is the rise at which the
+first flop of the flag's synchronizer on ``clk`` takes the toggle made on the ``adc_clk``
+rise at which a sample finds the ADC FIFO full, or a read finds the DAC FIFO empty.
+
+======================  =======  ===============================================  ====================
+flop                    change   cause                                            ``clk`` rise
+======================  =======  ===============================================  ====================
+``results_ready``       set      the last cycle of a pass (Results)               the one ending it
+``results_ready``       cleared  ``IRQ_CLEAR`` written with bit 0 at 1            *h* + 4
+``results_ready``       cleared  ``CTRL`` written with the measurement reset      *h* + 4
+                                 bit at 1
+``epoch_overrun``       set      an epoch sample reaches ``phase_meas`` under     the one ending that
+                                 ``epoch_hold``                                   cycle
+``cand_read_refused``   set      a refused host read of a candidate SRAM          *h* + 4
+``cand_write_refused``  set      a refused host write of a candidate SRAM         *h* + 4
+``adc_overflow``        set      a sample finds the ADC FIFO full                 *c* + 2
+``dac_underflow``       set      a read finds the DAC FIFO empty                  *c* + 2
+``ERRORS`` bit          cleared  ``ERRORS`` written with that bit at 1            *h* + 3
+every source            cleared  chip reset                                       none, asynchronous
+======================  =======  ===============================================  ====================
+
+An error event in the cycle that begins at *h* + 2, in which the register file takes an
+``ERRORS`` write, keeps its bit set whatever the write holds. ``IRQ_CLEAR`` acts in the
+cycle that begins at *h* + 3, and a pass whose last cycle is that one keeps the flag set.
+A pass that ends one cycle earlier raises the flag at *h* + 3, and the write clears it
+at *h* + 4. A host that writes ``IRQ_CLEAR`` therefore learns of a pass that ended
+after its last read of ``STATUS`` from ``EPOCH_COUNT``, not from the flag.
+
+``irq`` follows the source flops through gates with no register, so the pin changes
+after the same rise. The constraints bound the path from each flop's clock pin to the
+``irq`` pin at 8 ns, so counted from the ``clk`` pin the insertion of the ``clk`` tree
+comes on top.
+
+Glitch (release 1.2). The OR is made of spare gates and has no register (Spare
+cells), so it is not free of hazards. When one source clears at the same rise at which
+another sets, ``irq`` stays high in logic but can fall for a moment at the pin, a
+static hazard of the OR that is over within the bound. This happens when ``IRQ_CLEAR``
+or the measurement reset clears the flag at *h* + 4 as an ``ERRORS`` bit sets, and when
+an ``ERRORS`` write clears the last bit set at *h* + 3 as the flag or another bit sets.
+``irq`` does not glitch while one source stays set through the rise, nor on its own
+rise or fall, because then no two sources change in opposite directions. The host
+must therefore:
+
+* treat ``irq`` as a level;
+* after each ``IRQ_CLEAR`` or ``ERRORS`` write, read ``STATUS`` and ``ERRORS`` again
+  before it leaves its handler, because a source that set meanwhile holds ``irq`` high
+  with no new rising edge;
+* on an edge-triggered input, count no pulses, because a glitch gives a second rising
+  edge with no new event.
+
+``irq`` is low while the chip reset acts and in the first cycle after it, because every
+source flop is cleared asynchronously and none can be set at the first rise. The
+measurement reset clears the flag and leaves ``ERRORS``, which only the chip reset and
+``ERRORS`` writes clear, so in release 1.2 ``irq`` stays high through it while a bit is
+set. Under that reset no epoch is an overrun and no candidate access is refused. The
+sample-path and link resets touch no source. In MBIST an epoch sets
+``ERRORS.epoch_overrun``, which raises ``irq`` in release 1.2, and host memory accesses
+return zero with ``STATUS.mbist_busy`` and set no refused bit. The ``irq`` pad has no
+test-mode mux, so in scan shift the pin follows what the chains shift through the source
+flops, glitches included, and carries no chain.
 
 Resets
 ------
@@ -689,6 +772,40 @@ The band and unit areas are the boxes that hold the middle 80% of each unit's ce
 x and in y. The ECO places the sets on free sites of release 1.0's routed layout, in
 place of fill cells, and no other cell moves. Where the rows are full the legaliser
 puts a cell further from its point (up to 208 um in run G).
+
+Metal-only change (release 1.2). ECO 2 builds the OR that drives ``irq`` from spare
+gates of release 1.1, and no cell is added, removed, resized or moved. Release 1.1
+drives the ``irq`` pad from the results-ready flop through a buffer and a chain of four
+inverters that serves the pad alone, so the OR goes in front of the chain's first
+inverter and the chain carries it to the pad. The OR is a tree of NOR and NAND gates in
+which each source enters once:
+
+=============  ========  =====================================  =========================
+set            gate      inputs                                 output
+=============  ========  =====================================  =========================
+``spare_34``   NOR2      ``ERRORS`` bits 0 and 1                n01
+``spare_34``   AOI21     bit 2 on both AND inputs, bit 3        n23
+``spare_34``   NAND2     n01, n23                               bits 0 to 3 set
+``spare_34``   inverter  bits 0 to 3 set                        none of them set
+``spare_35``   NOR2      bit 4, the buffered results-ready net  neither set
+``spare_35``   NAND2     both inverted terms                    ``irq``, into the chain
+=============  ========  =====================================  =========================
+
+The first set is the one nearest the flops of bits 0 to 3, and the second the one
+nearest bit 4's flop, the results-ready buffer, the chain's first inverter and the first
+set, by summed distance. The ``irq`` pad's pin lies 2 mm away at the end of the chain,
+so its distance is the chain's. The spare inputs that the OR uses leave the tie net, and
+every other spare input stays tied.
+
+The new wiring is drawn on Metal1 to Metal4 and Via1 to Via3, so Metal5, TopMetal1,
+TopMetal2 and their vias, fill included, keep release 1.1's masks. An ``ERRORS`` net
+keeps its wire, which on bit 4 runs partly on Metal5, and gains a branch from a via of
+that wire to the new gate input. The buffered results-ready net, which loses the chain
+and gains the NOR input, and the tie nets of the two sets are routed anew, with the six
+new nets. These 14 nets are the change, and the router may move a few neighbours on
+Metal2 to Metal4 to make room, so the ECO allows up to 20 rerouted nets. The spare sets
+hold no flip-flop, so the OR has no register of its own, and a change that needs a
+register can't be made in metal alone in this chip.
 
 Margins
 -------
