@@ -368,7 +368,7 @@ signoff: finish views eco1-finish eco1-synth eco1-views eco2-finish eco2-synth e
 	  SIM_BUILD=build/testsims/eco1 RTL_FILES="$(ECO_RTL)"
 	$(MAKE) ir-report IR_DIR=$(ECO_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco1
 	$(MAKE) closure CLOSURE_BUILD=$(ECO_BUILD) CLOSURE_SIGNOFF=$(ECO_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco1
-	$(MAKE) scan-sim xcheck NETLIST=$(ECO2_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(ECO2_FLOW)/reports/scan_chains.txt \
+	$(MAKE) scan-sim xcheck xcheck-case NETLIST=$(ECO2_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(ECO2_FLOW)/reports/scan_chains.txt \
 	  SIM_BUILD=build/testsims/eco2 RTL_FILES="$(ECO2_RTL)"
 	$(MAKE) ir-report IR_DIR=$(ECO2_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco2
 	$(MAKE) closure CLOSURE_BUILD=$(ECO2_BUILD) CLOSURE_SIGNOFF=$(ECO2_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco2

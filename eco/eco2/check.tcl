@@ -54,5 +54,36 @@ flow_capture $reports/eco2_irq.rpt {
   report_checks -to [get_ports irq] -path_delay max -corner slow -format full -digits 3
   report_checks -to [get_ports irq] -path_delay max -corner fast -format full -digits 3
 }
+
+# IRQ SOURCES
+# The latest arrival at the pin from each source flop's clock pin. A low pulse when one
+# source clears as another sets lasts at most the spread between two sources.
+set handle [open $reports/eco2_irq_sources.rpt w]
+puts $handle [format "%-48s %10s %10s" source slow_ns fast_ns]
+set sources {u_core.u_phase_meas.results_ready$_DFFE_PN0P_}
+foreach bit {0 1 2 3 4} {
+  lappend sources "u_core.u_reg_file.errors\[$bit\]\$_DFF_PN0_"
+}
+foreach flop $sources {
+  set row {}
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_checks -from [get_pins "$flop/CLK"] -to [get_ports irq] -path_delay max -corner $corner \
+      -format full -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {(-?[0-9.]+)\s+data arrival time} $text -> arrival]} {
+      flow_fail "no path from $flop to irq at the $corner corner"
+    }
+    lappend row $arrival
+    lappend arrivals($corner) $arrival
+  }
+  puts $handle [format "%-48s %10s %10s" [string map {\\ {}} $flop] {*}$row]
+}
+foreach corner {slow fast} {
+  set sorted [lsort -real $arrivals($corner)]
+  puts $handle "spread at $corner: [format %.3f [expr {[lindex $sorted end] - [lindex $sorted 0]}]] ns"
+}
+close $handle
+
 set ::stage eco2
 source flow/lib/report_timing.tcl

@@ -74,15 +74,20 @@ def drop_reset(text, port):
             if output in pins:
                 driver[pins[output]] = (match, pins)
 
-    net = pad_net(text, port, "c2p")
-    while net in driver:
+    # Since ECO 2 irq comes through an OR of spare gates, so every input of a gate is
+    # followed, nearest the pad first, up to the first flop with a reset.
+    pending = [pad_net(text, port, "c2p")]
+    seen = set()
+    while pending:
+        net = pending.pop(0)
+        if net in seen or net not in driver:
+            continue
+        seen.add(net)
         match, pins = driver[net]
         if "RESET_B" in pins:
             print(f"{port}: reset of {match.group(2)} tied off")
             return replace_pin(text, match, "RESET_B", "1'b1")
-        if not REPEATER.match(match.group(1)):
-            break
-        net = pins["A"]
+        pending.extend(value for name, value in pins.items() if name not in ("Q", "X", "Y"))
     sys.exit(f"no flop with a reset drives {port}")
 
 
