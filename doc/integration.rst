@@ -58,9 +58,15 @@ sets, for example when an ``IRQ_CLEAR`` takes effect as an ``ERRORS`` bit sets. 
 must therefore:
 
 * treat ``irq`` as a level;
+* write 1 only to the ``ERRORS`` bits that it read as set, because a write of 1 also
+  clears a bit that set after the read;
 * after each ``IRQ_CLEAR`` or ``ERRORS`` write, read ``STATUS`` and ``ERRORS`` again
   before it leaves its handler, and handle what it finds, because a source that set
   meanwhile keeps ``irq`` high with no new rising edge;
+* sample ``irq`` after a clearing write no earlier than 100 ns after ``spi_cs_n``
+  rises. The clear acts up to five ``clk`` rises after the SCK rise of the word's last
+  bit and the pin settles within the 8 ns bound after that, about 65 ns in all at the
+  slow corner;
 * on an edge-triggered input, count no pulses, because an edge shows only that some
   source may be set.
 

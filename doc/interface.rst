@@ -187,7 +187,10 @@ host access to a link, the sample path or the       zero, with the matching ``ST
 measurement unit in its soft reset
 SPI frame during or across the chip reset           ignored up to the next rise of ``spi_cs_n``
 host memory access while MBIST runs                 zero with ``STATUS.mbist_busy``; writes dropped
-MBIST start during a pass                           MBIST waits for the pass to end
+MBIST start during a pass                           MBIST waits for the pass to end. The pass sets
+                                                    ``results_ready`` (and ``irq``), and MBIST then
+                                                    overwrites the results SRAM, so those results are
+                                                    lost (every release)
 MBIST start during a link dump                      the dump word is written or dropped whole; the order is free
 epoch in a pass or MBIST, no measurement reset      not scored; ``ERRORS.epoch_overrun`` set. Releases 1.1
                                                     and 1.2: no link and not the return latches it, and an
