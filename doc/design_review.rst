@@ -324,3 +324,163 @@ release 1.0's RTL it fails with the release 1.1 model and passes with the model 
 release 1.0 (run record "ECO 1"). Three cases named above are still not placed by it:
 the clear and re-enable cycles of a link on a held epoch, the exact start and end
 cycles of MBIST, and an epoch in the measurement reset.
+
+ECO 2, irq from results_ready and ERRORS
+----------------------------------------
+
+We worked the ``irq`` cases of release 1.2 through the patched RTL, the change request,
+the specification and the interface document, before the layout script was written,
+without having taken part in the change. Where a simulation could show a case, a probe
+bench outside the project drove it on the RTL. *S* is the SCK rise that toggles the
+SPI request of an access, and *P* the last cycle of a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Each source alone. ``irq = results_ready || error_pending`` with
+       ``error_pending = |errors``. ``IRQ_CLEAR``, the W1C write and ``STATUS`` act as
+       in release 1.1.
+     - none
+     - Works as requested.
+     - ``irq_sources``, sign-off ``equiv``
+   * - R2
+     - An ``ERRORS`` bit set while ``results_ready`` is high, cleared in either order.
+       ``irq`` stays high on the source left and falls when the second clears, at the
+       fourth ``clk`` rise after *S* for a W1C and the fifth for ``IRQ_CLEAR``.
+     - none
+     - Works as requested.
+     - ``irq_sources``, both orders
+   * - R3
+     - The cycle at which ``irq`` changes after each source sets or clears was given
+       nowhere.
+     - medium
+     - Fixed. The specification (Interrupt) gives the ``clk`` rise for each source.
+     - ``irq_sources``, every cycle compared with the model
+   * - R4
+     - The 8 ns bound on ``irq`` counts from the source flop's clock pin, so the pin
+       settles up to about 2.6 ns of clock insertion later than the bound suggests.
+     - low
+     - Fixed in the specification (Interrupt). The record gives each source's arrival.
+     - sign-off slack on ``irq``, ECO 2's source report
+   * - R5
+     - After a clearing write the pin settles up to about 65 ns after *S*, later than
+       the frame's last SCK fall. A host that samples ``irq`` at once after raising
+       ``spi_cs_n`` sees the old level.
+     - low
+     - Fixed. The integration notes tell the host to sample no earlier than 100 ns
+       after ``spi_cs_n`` rises.
+     - none in simulation, which has no delays
+   * - R6
+     - ``IRQ_CLEAR`` or a W1C in the cycle in which the hardware sets the same source.
+       A bit set in the cycle of its W1C stays set, and ``pass_done`` wins over
+       ``irq_clear``. With ``irq_clear`` one cycle before *P*, ``irq`` is low for one
+       cycle and then high on the new results.
+     - none
+     - No event is lost.
+     - ``irq_sources``, clears one cycle before, in and after *P*, and a W1C on a held
+       epoch
+   * - R7
+     - One source clears at the rise at which another sets. In logic ``irq`` stays
+       high. At the pin it can fall for the difference of the two path delays.
+     - medium
+     - Stated in the specification (Interrupt), the interface document and the
+       constraints' reason for the bound. The host treats ``irq`` as a level and reads
+       ``STATUS`` and ``ERRORS`` again after each clear. The record gives the spread of
+       the six sources' arrivals, which bounds the pulse.
+     - ECO 2's source report. No simulation shows it.
+   * - R8
+     - A source on a MUX2 select pin, or one that reaches the OR twice, would let
+       ``irq`` glitch when that source changes alone.
+     - medium
+     - Fixed in the plan. The OR is a tree of NOR, AOI21, NAND and an inverter, each
+       source enters one gate, and no MUX2 is used (specification, Spare cells).
+     - the plan, and sign-off ``equiv`` for the function
+   * - R9
+     - A W1C clears a bit that set after the host's read, and an ``ERRORS`` bit left
+       set hides every later ``results_ready`` edge. There is no mask.
+     - low
+     - The integration notes tell the host to write 1 only to the bits it read. No
+       mask is added, since the change request asks for none.
+     - ``irq_sources``
+   * - R10
+     - A read frame's prefetch into a pass sets ``cand_read_refused`` for a word the
+       host never receives, and in release 1.2 that raises ``irq``.
+     - none
+     - Already in the interface document, now with ``irq``.
+     - ``irq_sources``, read-ahead case
+   * - R11
+     - Chip reset and the first cycle after it. Every source flop clears with
+       ``rst_n``, so ``irq`` falls without a clock and is low in the first cycle.
+     - none
+     - Works as requested.
+     - ``irq_sources``, ``make xcheck`` and ``make xcheck-case`` on ECO 2's netlist
+   * - R12
+     - No soft reset clears ``ERRORS``, so ``irq`` stays high through each of them
+       while a bit is set. In release 1.1 the measurement reset always lowered ``irq``.
+     - low
+     - Stated in the specification (Interrupt).
+     - ``irq_sources``, each soft reset with and without a bit set
+   * - R13
+     - While MBIST runs the refusal bits never set, because no host memory access is
+       forwarded, and an epoch sets ``epoch_overrun`` and so ``irq``.
+     - low
+     - Stated in the specification (Interrupt).
+     - ``irq_sources``, MBIST part
+   * - R14
+     - A pass that MBIST waits for sets ``results_ready`` and ``irq``, and MBIST then
+       overwrites the results SRAM. This holds in every release.
+     - low
+     - Stated in the interface document's outcome table. The RTL is left as it is.
+     - ``irq_sources``, epoch on MBIST's start strobe
+   * - R15
+     - In scan shift ``irq`` follows the six source flops through the OR, all on chain
+       12, and is not a scan output.
+     - low
+     - Stated in the specification and the integration notes. The tester masks
+       ``irq`` in shift.
+     - ``make scan-sim`` passes every chain, but neither checks nor masks ``irq``
+   * - R16
+     - ``make xcheck-case`` looked for a flop behind the ``irq`` pad through buffers
+       only, so on ECO 2's netlist it would stop before the OR.
+     - low
+     - Fixed. The script follows every input of the OR to a flop with a reset.
+     - ``make xcheck-case`` on ECO 2's netlist, in ``make signoff``
+   * - R17
+     - ECO 1's ``epoch_hold`` run took the first ``irq`` rise as the end of a pass, so
+       on the ECO 2 RTL it failed when a held epoch raised ``irq`` first.
+     - medium
+     - Fixed in the bench. The sequence now takes the pass length from a lone epoch and
+       the MBIST window from the model, and runs inside ``irq_sources``.
+     - ``irq_sources``
+   * - R18
+     - The model held no ``results_ready``, no ``irq`` and of the ``ERRORS`` bits only
+       ``epoch_overrun``, and the documents described release 1.1.
+     - medium
+     - Fixed. The model has a cycle model of every source and a release 1.1 setting,
+       and the documents describe release 1.2.
+     - ``irq_sources``, failing on release 1.1's RTL
+   * - R19
+     - ``adc_overflow`` can't be set alone from the pins. The DAC FIFO, about 6
+       samples deep in use, runs dry before the ADC FIFO fills.
+     - low
+     - Listed as a miss of the bench. ``irq_sources`` stops the clock to set both bits
+       and clears ``dac_underflow`` to leave ``adc_overflow`` alone.
+     - ``irq_sources``, with that cause
+
+The table was worked through the patched RTL by reading and with a probe bench that
+forced the coinciding writes and error pulses at the register file's ports. The
+``irq_sources`` run was written after it and covers the cases named above. It replaces
+``epoch_hold`` in the bench's list, because the sign-off takes at most twelve runs,
+and runs ECO 1's epoch-hold sequence after its own cases. It also places the epoch
+cases that ECO 1 left out: an epoch in the measurement reset and in the first cycle
+after it, on a link's clear and re-enable cycles, and on MBIST's start strobe, first
+and last frozen cycles and first free cycle. None of them failed. The run is judged
+every cycle against the model in its internal-epoch sections, and not in the PPS
+sections, where an epoch has two candidate samples.

@@ -453,7 +453,9 @@ latched as usual.
 A pass runs from the cycle after its epoch sample reaches ``phase_meas`` to the cycle
 in which the last link's word 0 is written. An epoch sample that reaches ``phase_meas``
 in the cycle in which the results-ready flag rises is therefore scored. MBIST holds
-epochs from the cycle after its start write to the end of its release step.
+epochs from the second cycle after the one in which the register file takes its start
+write, so an epoch in the first of them is still scored, to the end of its release
+step.
 
 Release 1.0 latches in the links and the return on every epoch sample. The
 differences of a link are formed when its turn in the pass comes, so there an epoch
@@ -612,7 +614,8 @@ all-zero and all-one backgrounds and every mask bit set::
 
 over addresses 0 to 511 (the results SRAM takes addresses 0 to 255 only). ⇑ steps the
 address up and ⇓ down, and MBIST runs both ⇕ elements upward. Each address sees ten
-accesses, so a run lasts about 5,130 core cycles. The macro
+accesses, so a run lasts about 5,130 core cycles. The freeze ends 5,128 cycles after
+the first idle cycle of the drain. The macro
 allows no access in the cycle before or after ``A_BIST_EN`` changes, so MBIST first
 freezes link dump writes, new scoring passes and host memory access, waits for a
 running pass to finish, waits two idle cycles, raises ``A_BIST_EN``, waits two more,
