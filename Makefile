@@ -604,13 +604,13 @@ eco2-parasitics: eco1-finish eco1-source eco1-synth
 
 # The route runs in a scratch copy in which the nets that only gain a load hold their
 # old wire; the routes are then spliced into release 1.1's DEF, which the last session
-# checks and times.
-ECO2_RUN = env BUILD_DIR=$(CURDIR)/$(ECO2_FLOW) ECO_START=$(ECO_FLOW)/final/$(DESIGN_TOP).odb \
+# checks and times. The three steps share the stage's log.
+ECO2_RUN = { env BUILD_DIR=$(CURDIR)/$(ECO2_FLOW) ECO_START=$(ECO_FLOW)/final/$(DESIGN_TOP).odb \
     ECO_PARASITICS=$(ECO2_PARASITICS) ECO_SCRATCH=$(ECO2_FLOW)/scratch $(PNR_RUN) $(ECO2)/eco.tcl && \
   python3 scripts/eco_splice.py --start $(ECO_FLOW)/final/$(DESIGN_TOP).def --routed $(ECO2_FLOW)/scratch/routed.def \
     --branches $(ECO2_FLOW)/scratch/branches.tsv --held $(ECO2_HELD) --out $(ECO2_FLOW)/scratch/spliced.def \
     --report $(ECO2_FLOW)/reports/eco2_splice.txt && \
-  env BUILD_DIR=$(CURDIR)/$(ECO2_FLOW) ECO_DEF=$(ECO2_FLOW)/scratch/spliced.def $(PNR_RUN) $(ECO2)/check.tcl
+  env BUILD_DIR=$(CURDIR)/$(ECO2_FLOW) ECO_DEF=$(ECO2_FLOW)/scratch/spliced.def $(PNR_RUN) $(ECO2)/check.tcl; }
 
 eco2: eco2-parasitics
 	@mkdir -p $(ECO2_FLOW)/reports
