@@ -21,3 +21,6 @@ EQUIV_SCRIPT = tools/equiv.sh
 
 # SCAN SHIFT AND RESET SIMULATIONS
 SIM_SCRIPT = tools/sim.sh
+
+# the equivalence tool's line that names an output port that differs
+EQUIV_DIFF_PORT = Found difference for PO:
