@@ -372,7 +372,7 @@ signoff: finish views eco1-finish eco1-synth eco1-views eco2-finish eco2-synth e
 	  SIM_BUILD=build/testsims/eco2 RTL_FILES="$(ECO2_RTL)"
 	$(MAKE) ir-report IR_DIR=$(ECO2_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco2
 	$(MAKE) closure CLOSURE_BUILD=$(ECO2_BUILD) CLOSURE_SIGNOFF=$(ECO2_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco2
-	$(MAKE) eco1-equiv eco1-checksums eco1-checksums-case eco2-equiv eco2-checksums eco2-checksums-case eco2-splice-case
+	$(MAKE) eco1-equiv eco1-checksums eco1-checksums-case eco2-equiv eco2-equiv-case eco2-checksums eco2-checksums-case eco2-splice-case
 	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case
 	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr.log || { echo "signoff: release 1.0 not signed off"; exit 1; }
 	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr_eco1.log || { echo "signoff: ECO 1 not signed off"; exit 1; }
@@ -584,7 +584,7 @@ ECO2_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_eco2
 # Layers whose masks release 1.2 reuses: Metal5, the top metals and the vias up to them.
 ECO2_HELD := Metal5,TopMetal1,TopMetal2,Via4,TopVia1,TopVia2
 
-.PHONY: eco1-lock eco2-ci eco2-source eco2-synth eco2-parasitics eco2 eco2-finish eco2-views eco2-front eco2-equiv \
+.PHONY: eco1-lock eco2-ci eco2-equiv-case eco2-source eco2-synth eco2-parasitics eco2 eco2-finish eco2-views eco2-front eco2-equiv \
   eco2-bench-case eco2-checksums eco2-checksums-case eco2-splice-case picture-eco2
 
 eco2-source:
@@ -639,6 +639,16 @@ eco1-lock: eco1-source
 
 eco2-ci: eco2-source tables
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_ci
+
+# The ECO's netlist against release 1.1's RTL must differ, and on irq.
+eco2-equiv-case: eco2 eco1-source
+	@mkdir -p $(ECO2_BUILD)
+	@if env TOP=$(DESIGN_TOP) RTL_FILES="$(ECO_RTL)" $(EQUIV_SCRIPT) $(ECO2_BUILD)/equiv_case \
+	    $(ECO2_FLOW)/final/$(DESIGN_TOP).v $(BUILD)/synth/stages > $(ECO2_BUILD)/equiv_case.log 2>&1; then \
+	  echo "eco2-equiv-case: the netlist passed against release 1.1's RTL"; exit 1; fi
+	@grep -q '$(EQUIV_DIFF_PORT) irq ' $(ECO2_BUILD)/equiv_case.log || \
+	  { tail -5 $(ECO2_BUILD)/equiv_case.log; echo "eco2-equiv-case: the proof failed, but not on irq"; exit 1; }
+	@echo "eco2-equiv-case: release 1.1's RTL differs from the netlist on irq, as it must"
 
 eco2-front: eco2-source tables
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco2_front
