@@ -102,7 +102,8 @@ Hand-off views
 databases and the last whole sign-off run, and fails if a view is missing or if that
 run read another layout or other constraints, so ``make signoff`` must come first.
 The views are the same for every release, and the table names run F. Run G's build
-gave release 1.1's views, 35 files in 19 s, and release 1.0's again. The netlist, DEF,
+gave release 1.1's views, 35 files in 19 s, and release 1.0's again, and run H's build
+gave release 1.2's, 35 files. The netlist, DEF,
 GDS and LVS of releases 1.1 and 1.2 hold the spare cells, and those of release 1.2 also
 the OR wired from them.
 

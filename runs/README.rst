@@ -3,11 +3,13 @@ Runs
 
 The RTL is frozen at commit 43e41e4 (run record "RTL freeze").
 
-The RTL of release 1.1 is release 1.0's with the patch of ECO 1 (run record "ECO 1").
+The RTL of release 1.1 is release 1.0's with the patch of ECO 1 (run record "ECO 1"),
+and that of release 1.2 release 1.1's with the patch of ECO 2 (run record "ECO 2").
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``xpdr`` rows with
 ``--record`` in run F (``make signoff SIGNOFF_FLAGS=--record``, run record "Closure") and
-again, unchanged, in run G, which also wrote the ``xpdr_eco1`` rows (run record "ECO 1").
+again, unchanged, in run G, which also wrote the ``xpdr_eco1`` rows (run record "ECO 1"),
+and in run H, which also wrote the ``xpdr_eco2`` rows (run record "ECO 2").
 Its check ``record`` holds later runs to it.
 
 One row per run that reached a stage and decided something. Slacks are at the slow
@@ -248,4 +250,25 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - 
      - main and density decks, 0
      - 55,890 synthesized
+     - die 6.53 mm2
+   * - ECO 2 trials on run G's build (`012 <012_eco2.rst>`_)
+     - before 834b162, in the project's build
+     - metal-only ECO layout; five trials changed Metal5 or left faults, the sixth left
+       0 router violations, ``frozen`` passed in a partial run
+     - +0.585
+     - 0
+     - +0.070
+     - 
+     - router, 0
+     - 56,005 synthesized
+     - die 6.53 mm2
+   * - sign-off run H, clean checkout, releases 1.0, 1.1 and 1.2 (`012 <012_eco2.rst>`_)
+     - e10c36c
+     - whole sign-off of all three, SIGNOFF OPEN on electrical each
+     - +0.589 / +0.590 / +0.585
+     - 0
+     - +0.012 / +0.070 / +0.070
+     - 
+     - 0 / 0 / 0
+     - 55,616 / 55,890 / 56,005 synthesized
      - die 6.53 mm2

@@ -35,3 +35,21 @@ xpdr_eco1,setup_slack_ns,0.590056
 xpdr_eco1,synth_cells,55890
 xpdr_eco1,timed_endpoints,88822
 xpdr_eco1,wire_length_um,5.30387e+06
+xpdr_eco2,bench_loop_latency_cycles,26
+xpdr_eco2,bench_score_cycles_per_link,256
+xpdr_eco2,bench_score_fill_cycles,48
+xpdr_eco2,bench_turnaround_adc_cycles,15
+xpdr_eco2,bench_workload_cycles,44840
+xpdr_eco2,cell_area_um2,1.24784e+06
+xpdr_eco2,core_area_um2,3.36154e+06
+xpdr_eco2,die_area_um2,6.53482e+06
+xpdr_eco2,excepted_endpoints,17586
+xpdr_eco2,exceptions,24
+xpdr_eco2,hold_slack_ns,0.070077
+xpdr_eco2,max_delays_ns,73
+xpdr_eco2,period_ns,8.695
+xpdr_eco2,power_mw,34.8816
+xpdr_eco2,setup_slack_ns,0.58469
+xpdr_eco2,synth_cells,56005
+xpdr_eco2,timed_endpoints,88822
+xpdr_eco2,wire_length_um,5.3051e+06
