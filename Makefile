@@ -8,14 +8,17 @@ NETLIST = $(BUILD)/synth/$(DESIGN_TOP).v
 DESIGN_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := constraints/xpdr_func.sdc
+# The design's own flow settings: flow/xpdr for the 115 MHz parts, flow/xpdr125 for the
+# 125 MHz grade.
+FLOW_DESIGN ?= flow/xpdr
 # The hand-off views read the final layout and feed no stage.
-VIEW_SCRIPTS := flow/lib/run_views.tcl flow/xpdr/views.tcl
+VIEW_SCRIPTS := flow/lib/run_views.tcl $(FLOW_DESIGN)/views.tcl
 FLOW_LIB := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl)))
-FLOW_CHIP := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard flow/xpdr/*.tcl)))
+FLOW_CHIP := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard $(FLOW_DESIGN)/*.tcl)))
 # Scripts of the stages after placement; the floorplan and placement don't read them.
 FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_checks.tcl clock_trunk.tcl \
   clock_straps.tcl \
-  hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl) $(addprefix flow/xpdr/,clock.tcl route.tcl eco.tcl)
+  hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl) $(addprefix $(FLOW_DESIGN)/,clock.tcl route.tcl eco.tcl)
 FLOW_EARLY := $(filter-out $(FLOW_LATE),$(FLOW_LIB) $(FLOW_CHIP))
 GDS_SCRIPTS := flow/lib/make_gds.sh flow/lib/merge_gds.py flow/lib/metal_fill.py
 MODE_SDCS := constraints/xpdr_shift.sdc
@@ -23,7 +26,7 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef 
   bondpad_70x70.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
-export PLATFORM_DIR NUM_THREADS
+export PLATFORM_DIR NUM_THREADS FLOW_DESIGN
 
 .PHONY: synth floorplan place cts route final-layout finish views flow-ci picture picture-final picture-eco1 check-floorplan check-floorplan-case check-flow-cases check-backend-cases
 
@@ -712,3 +715,29 @@ picture-eco2: eco2-finish
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def \
 	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_final.png \
 	  openroad -no_splash -exit flow/lib/picture.tcl
+
+
+# THE 125 MHZ GRADE
+# Release 1.2's function laid out anew from synthesis with clk and MBIST at 8.0 ns. Its
+# sources are release 1.2's with the grade's own patches on top, and its layout runs the
+# stages above in a build folder of its own, with the settings of flow/xpdr125.
+GRADE := grade
+GRADE_BUILD := build/grade
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_FLOW := $(GRADE_BUILD)/flow
+GRADE_PATCHES := $(ECO2_PATCHES) $(wildcard $(GRADE)/rtl.patch) $(GRADE)/design.patch
+GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_CONFIG := signoff/xpdr_125.toml
+GRADE_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_125
+GRADE_VARS = BUILD=$(GRADE_FLOW) FLOW_DESIGN=flow/xpdr125 SDC=constraints/xpdr125_func.sdc RTL_FILES="$(GRADE_RTL)"
+GRADE_STAGES := synth floorplan place cts route final-layout finish views check-floorplan flow-ci
+
+.PHONY: grade-source $(addprefix grade-,$(GRADE_STAGES))
+
+grade-source:
+	$(call stage,grade_source,$(RTL_FILES) model/xpdr_model_pkg.sv $(wildcard tb/*.sv) design.json \
+	  $(GRADE_PATCHES) scripts/eco_source.py,,$(GRADE_SRC)/design.json, \
+	  python3 scripts/eco_source.py --out $(GRADE_SRC) $(GRADE_PATCHES))
+
+$(addprefix grade-,$(GRADE_STAGES)): grade-source
+	$(MAKE) $(patsubst grade-%,%,$@) $(GRADE_VARS)

@@ -1,6 +1,9 @@
 # SETTINGS
-source flow/xpdr/settings.tcl
-source flow/xpdr/floorplan.tcl
+# FLOW_DESIGN names the folder of a design's own settings: flow/xpdr for the 115 MHz
+# parts, flow/xpdr125 for the 125 MHz grade.
+set ::flow_design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "flow/xpdr"}]
+source $::flow_design/settings.tcl
+source $::flow_design/floorplan.tcl
 set_thread_count $::env(NUM_THREADS)
 
 proc flow_fail {message} {

@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/lib/legalize.tcl
 source flow/lib/clock_checks.tcl
-source flow/xpdr/clock.tcl
+source $::flow_design/clock.tcl
 source flow/lib/hooks.tcl
 flow_start_checks cts
 

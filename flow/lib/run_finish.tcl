@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
-source flow/xpdr/route.tcl
+source $::flow_design/route.tcl
 source flow/lib/hooks.tcl
 flow_start_checks finish
 

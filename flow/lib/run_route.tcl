@@ -4,9 +4,9 @@ source flow/lib/legalize.tcl
 source flow/lib/modes.tcl
 source flow/lib/sram_diodes.tcl
 source flow/lib/clock_checks.tcl
-source flow/xpdr/clock.tcl
-source flow/xpdr/route.tcl
-source flow/xpdr/eco.tcl
+source $::flow_design/clock.tcl
+source $::flow_design/route.tcl
+source $::flow_design/eco.tcl
 source flow/lib/hooks.tcl
 flow_start_checks route
 
@@ -17,6 +17,14 @@ source $::rc_script
 flow_dont_use
 flow_hook after_read
 flow_read_modes
+
+# SPARE SETS
+# A design that sets ::spare_sets_before_route places its spare sets here, after the
+# tree and before any wire, so they are routed and compared with the rest.
+if {[info exists ::spare_sets_before_route] && $::spare_sets_before_route} {
+  source flow/lib/spares.tcl
+  flow_place_spare_sets
+}
 
 # DIODES AT THE SRAMS
 flow_sram_diodes

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source flow/xpdr/views.tcl
+source $::flow_design/views.tcl
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, because with several
