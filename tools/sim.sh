@@ -2,7 +2,7 @@
 set -euo pipefail
 
 if [ $# -lt 3 ]; then
-  echo "usage: tools/sim.sh scan|xcheck rtl|NETLIST LOG [PLUSARGS]" >&2
+  echo "usage: tools/sim.sh scan|scan-irq|xcheck rtl|NETLIST LOG [PLUSARGS]" >&2
   exit 2
 fi
 bench=$1
@@ -11,8 +11,9 @@ log=$3
 shift 3
 
 case $bench in
-  scan) top=scan_shift_tb ;;
-  xcheck) top=xcheck_tb ;;
+  scan) top=scan_shift_tb; benches=tb/scan_shift_tb.sv ;;
+  scan-irq) top=scan_irq_tb; benches="tb/scan_shift_tb.sv tests/scan/scan_irq_tb.sv" ;;
+  xcheck) top=xcheck_tb; benches=tb/xcheck_tb.sv ;;
   *) echo "sim: no bench named $bench" >&2; exit 2 ;;
 esac
 
@@ -46,7 +47,7 @@ mkdir -p "$(dirname "$log")"
 start=$SECONDS
 status=0
 poppy sim --top $top $options --threads $threads --build-threads $threads \
-  --timescale 1ns/1ps +define+FUNCTIONAL "tb/$top.sv" $sources $models "$@" > "$log" 2>&1 || status=$?
+  --timescale 1ns/1ps +define+FUNCTIONAL $benches $sources $models "$@" > "$log" 2>&1 || status=$?
 
 # VERDICT
 # A run passes only with exit status 0 and the bench's own closing line.
