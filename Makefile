@@ -211,12 +211,18 @@ ci: front flow-ci equiv early pad-load pad-load-case eco1-lock eco1-bench-case e
 SIM_BUILD := build/testsims
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 
-.PHONY: scan-sim scan-sim-case xcheck xcheck-case
+.PHONY: scan-sim scan-sim-case scan-irq-case xcheck xcheck-case
 
-scan-sim scan-sim-case xcheck xcheck-case: NETLIST = $(BUILD)/place.v
+scan-sim scan-sim-case scan-irq-case xcheck xcheck-case: NETLIST = $(BUILD)/place.v
 
 # Every chain must pass its pattern through in exactly the length that the report
-# gives, and the report must hold every scan flop of the netlist.
+# gives, and the report must hold every scan flop of the netlist. irq is no chain
+# output, but its sources are scan flops, so in shift it must be the OR of the bits
+# that they hold at each cycle.
+# $(1) netlist, $(2) log without its suffix
+SCAN_IRQ_RUN = python3 scripts/scan_irq_sources.py --netlist $(1) --chains $(SCAN_REPORT) --out $(2)_sources.txt && \
+  $(SIM_SCRIPT) scan-irq $(1) $(2).log +chains=$(SCAN_REPORT) +irq_sources=$(2)_sources.txt
+
 scan-sim:
 	@test -s $(NETLIST) && test -s $(SCAN_REPORT) || \
 	  { echo "scan-sim: $(NETLIST) or $(SCAN_REPORT) is missing"; exit 1; }
@@ -224,7 +230,10 @@ scan-sim:
 	  links=$$(awk 'NR > 1 { sum += $$3 } END { print sum + 0 }' $(SCAN_REPORT)); \
 	  if [ "$$flops" -ne "$$links" ]; then \
 	    echo "scan-sim: $$flops scan flops in the netlist, $$links in the chain report"; exit 1; fi
-	@$(SIM_SCRIPT) scan $(NETLIST) $(SIM_BUILD)/scan_sim.log +chains=$(SCAN_REPORT)
+	@mkdir -p $(SIM_BUILD)
+	@$(call SCAN_IRQ_RUN,$(NETLIST),$(SIM_BUILD)/scan_sim)
+	@grep -E '^irq in shift: [1-9][0-9]* sources, [1-9][0-9]* cycles checked, .* 0 wrong$$' $(SIM_BUILD)/scan_sim.log || \
+	  { echo "scan-sim: irq was not checked"; exit 1; }
 
 # The bench must find chain 7 cut open halfway, and no other chain.
 scan-sim-case:
@@ -237,6 +246,18 @@ scan-sim-case:
 	  grep -q '^ERROR: .*: chain 7: ' $(SIM_BUILD)/scan_sim_cut.log || \
 	  { echo "scan-sim-case: the run failed, but not on chain 7 alone"; exit 1; }
 	@echo "scan-sim-case: chain 7 rejected as it must be"
+
+# The bench must find irq wrong in shift when the first OR gate of its fan-in that reads
+# a flop is made an AND.
+scan-irq-case:
+	@mkdir -p $(SIM_BUILD)
+	@python3 tests/cases/break_netlist.py swap-gate irq $(NETLIST) $(SIM_BUILD)/irq_gate_swapped.v
+	@if $(call SCAN_IRQ_RUN,$(SIM_BUILD)/irq_gate_swapped.v,$(SIM_BUILD)/scan_irq_swapped); then \
+	  echo "scan-irq-case: the swapped gate passed"; exit 1; fi
+	@grep -q '^scan shift: 20 passed, 0 failed' $(SIM_BUILD)/scan_irq_swapped.log && \
+	  grep -q '^ERROR: .*irq: [1-9][0-9]* of [0-9]* cycles wrong' $(SIM_BUILD)/scan_irq_swapped.log || \
+	  { echo "scan-irq-case: the run failed, but not on irq alone"; exit 1; }
+	@echo "scan-irq-case: the swapped gate rejected as it must be"
 
 # No control output may be unknown after reset, in the RTL and in the netlist.
 xcheck:
@@ -741,3 +762,52 @@ grade-source:
 
 $(addprefix grade-,$(GRADE_STAGES)): grade-source
 	$(MAKE) $(patsubst grade-%,%,$@) $(GRADE_VARS)
+
+
+# IRQ ARRIVALS
+# The earliest and latest arrival at irq from each register behind it, on a finished
+# layout with the sign-off's parasitics, one corner a session. IRQ_BUILD names the
+# layout's build folder and IRQ_SIGNOFF the sign-off's folder for it. The defaults are
+# release 1.2's, and grade-irq-arrivals takes the 125 MHz grade's.
+IRQ_BUILD ?= $(ECO2_FLOW)
+IRQ_SIGNOFF ?= $(ECO2_SIGNOFF_OUT)
+IRQ_SDC ?= $(SDC)
+IRQ_OUT ?= build/reports/irq
+IRQ_CASE := build/irq_case
+# $(1) layout, $(2) parasitics, $(3) corner, $(4) report and log without their suffix
+IRQ_RUN = env IRQ_LAYOUT=$(1) IRQ_SPEF=$(2) IRQ_CORNER=$(3) IRQ_SDC=$(IRQ_SDC) IRQ_REPORT=$(4).rpt \
+  $(PNR_RUN) flow/lib/irq_arrivals.tcl > $(4).log 2>&1
+
+.PHONY: irq-arrivals irq-arrivals-case grade-irq-arrivals
+
+irq-arrivals:
+	@mkdir -p $(IRQ_OUT)
+	@$(call IRQ_RUN,$(IRQ_BUILD)/final/$(DESIGN_TOP).odb,$(IRQ_SIGNOFF)/parasitics/slow_1p08V_125C.spef,slow,$(IRQ_OUT)/irq_slow) || \
+	  { tail -3 $(IRQ_OUT)/irq_slow.log; exit 1; }
+	@$(call IRQ_RUN,$(IRQ_BUILD)/final/$(DESIGN_TOP).odb,$(IRQ_SIGNOFF)/parasitics/fast_1p32V_m40C.spef,fast,$(IRQ_OUT)/irq_fast) || \
+	  { tail -3 $(IRQ_OUT)/irq_fast.log; exit 1; }
+	@{ cat $(IRQ_OUT)/irq_slow.rpt; echo; cat $(IRQ_OUT)/irq_fast.rpt; } > $(IRQ_OUT)/irq_arrivals.rpt
+	@grep -h '^spread' $(IRQ_OUT)/irq_arrivals.rpt
+	@echo "irq-arrivals: report in $(IRQ_OUT)/irq_arrivals.rpt"
+
+# The report must refuse missing parasitics, and a layout whose irq pad is fed by a tie
+# cell, so that no register reaches the port.
+irq-arrivals-case:
+	@rm -rf $(IRQ_CASE) && mkdir -p $(IRQ_CASE)
+	@if $(call IRQ_RUN,$(IRQ_BUILD)/final/$(DESIGN_TOP).odb,$(IRQ_CASE)/missing.spef,slow,$(IRQ_CASE)/missing_spef); then \
+	  echo "irq-arrivals-case: the missing parasitics passed"; exit 1; fi
+	@grep -q '^IRQ-FAIL: missing or empty: .*missing.spef' $(IRQ_CASE)/missing_spef.log || \
+	  { tail -3 $(IRQ_CASE)/missing_spef.log; echo "irq-arrivals-case: the run failed, but not on the parasitics"; exit 1; }
+	@env IRQ_LAYOUT=$(IRQ_BUILD)/final/$(DESIGN_TOP).odb IRQ_CASE_LAYOUT=$(IRQ_CASE)/irq_tied.odb \
+	  $(PNR_RUN) tests/cases/irq/tie_irq.tcl > $(IRQ_CASE)/irq_tied_layout.log 2>&1 || \
+	  { tail -3 $(IRQ_CASE)/irq_tied_layout.log; exit 1; }
+	@if $(call IRQ_RUN,$(IRQ_CASE)/irq_tied.odb,$(IRQ_SIGNOFF)/parasitics/slow_1p08V_125C.spef,slow,$(IRQ_CASE)/irq_tied); then \
+	  echo "irq-arrivals-case: irq fed by a tie cell passed"; exit 1; fi
+	@grep -q '^IRQ-FAIL: no register reaches irq' $(IRQ_CASE)/irq_tied.log || \
+	  { tail -3 $(IRQ_CASE)/irq_tied.log; echo "irq-arrivals-case: the run failed, but not on the missing sources"; exit 1; }
+	@rm -f $(IRQ_CASE)/irq_tied.odb
+	@echo "irq-arrivals-case: both rejected as they must be"
+
+grade-irq-arrivals:
+	$(MAKE) irq-arrivals IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) \
+	  IRQ_SDC=constraints/xpdr125_func.sdc IRQ_OUT=build/reports/irq_125

@@ -74,9 +74,8 @@ In every release ``IRQ_CLEAR`` also clears the flag of a pass that ended after t
 last read ``STATUS``, so a host that must see every epoch compares ``EPOCH_COUNT`` with
 the epochs it has read.
 
-Test. The ``irq`` pad has no test-mode mux. In scan shift the pin follows what the
-chains shift through the results-ready flop and, in release 1.2, the five ``ERRORS``
-flops, and pulses as they change together, so the test program should mask it there.
+Test. In scan shift ``irq`` follows the five ``ERRORS`` flops as well as the
+results-ready flop (see Scan).
 
 Spare cells. The OR uses six spare gates of the two sets nearest the ``ERRORS`` flops,
 the ``results_ready`` flop and the point at which ``irq``'s buffer chain to its pad
@@ -553,6 +552,20 @@ was unknown after reset (run D, ``make scan-sim xcheck``).
   valid 10 ns before the next one. A full load takes 541 shift cycles on ``clk``.
 * In test mode the SPI frame logic is reset by ``rst_n`` alone, so chain 19 shifts
   whatever ``spi_cs_n`` does.
+
+``irq`` is no chain output, and its pad has no test-mode mux. In shift it is the OR of
+what its source flops hold, and these shift with their chain: the results-ready flop in
+every release and, in release 1.2, the five ``ERRORS`` flops as well. All six lie in
+chain 12, from the 345th to the 379th flop after its scan input ``adc_q[2]`` (release
+1.2). The test program must either mask ``irq`` for the whole shift or compare it, at
+the strobe of the chain outputs, with the OR of the bits that the load has placed in
+those flops. The pin can pulse after each ``clk`` rise while its sources change
+together. It settles within 9.51 ns of the rise at the ``clk`` pin at the slow corner
+(release 1.2, run H's sign-off parasitics, ``make irq-arrivals``), so it is steady at
+the strobe 10 ns before the next rise. ``make scan-sim`` makes this comparison at every
+shift cycle once all the sources hold pattern bits. On release 1.2's final netlist
+``irq`` matched in all 291 such cycles, 101 of them high, and each source was the only
+one high in at least three of them.
 
 The shift constraints time the chains with ``test_mode`` and ``scan_en`` both high.
 Capture, with ``scan_en`` low, has no constraint mode of its own. Its paths are the

@@ -91,12 +91,45 @@ def drop_reset(text, port):
     sys.exit(f"no flop with a reset drives {port}")
 
 
-if len(sys.argv) != 5 or sys.argv[1] not in ("cut-chain", "drop-reset"):
-    sys.exit("usage: break_netlist.py cut-chain CHAIN | drop-reset PORT  NETLIST_IN NETLIST_OUT")
+def swap_gate(text, port):
+    driver = {}
+    for match in INSTANCE.finditer(text):
+        pins = dict(PIN.findall(match.group(3)))
+        for output in ("Q", "X", "Y"):
+            if output in pins:
+                driver[pins[output]] = (match, pins)
+
+    # The first OR or AND of the port's fan-in, nearest the pad, that reads a flop itself
+    # takes the opposite function, with the same pin names.
+    pending = [pad_net(text, port, "c2p")]
+    seen = set()
+    while pending:
+        net = pending.pop(0)
+        if net in seen or net not in driver:
+            continue
+        seen.add(net)
+        match, pins = driver[net]
+        if "CLK" in pins:
+            continue
+        inputs = [value for name, value in pins.items() if name not in ("Q", "X", "Y")]
+        reads_flop = any(value in driver and "CLK" in driver[value][1] for value in inputs)
+        swapped = re.sub(r"^sg13g2_(n?)(or|and)", lambda parts: "sg13g2_" + parts.group(1) +
+                         {"or": "and", "and": "or"}[parts.group(2)], match.group(1))
+        if reads_flop and swapped != match.group(1):
+            print(f"{port}: {match.group(2)} changed from {match.group(1)} to {swapped}")
+            return text[:match.start(1)] + swapped + text[match.end(1):]
+        pending.extend(inputs)
+    sys.exit(f"no OR or AND that reads a flop drives {port}")
+
+
+if len(sys.argv) != 5 or sys.argv[1] not in ("cut-chain", "drop-reset", "swap-gate"):
+    sys.exit("usage: break_netlist.py cut-chain CHAIN | drop-reset PORT | swap-gate PORT  NETLIST_IN NETLIST_OUT")
 fault, where, source, target = sys.argv[1:]
 text = open(source).read()
 if fault == "cut-chain":
     text = cut_chain(text, int(where))
-else:
+elif fault == "drop-reset":
     text = drop_reset(text, where)
+else:
+    text = swap_gate(text, where)
 open(target, "w").write(text)
