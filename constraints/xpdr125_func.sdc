@@ -23,10 +23,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 # CLOCK DOMAIN CROSSINGS
 # Gray pointers, two-flop synchronizers and held handshake data between the three
-# asynchronous clocks are bounded to one core period (8 ns) instead of cut, so a
-# long route across the die still shows; hold has no meaning between unrelated clocks.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks {adc_clk spi_sck}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {adc_clk spi_sck}] -to [get_clocks clk]
+# asynchronous clocks are bounded instead of cut, so a long route across the die still
+# shows; hold has no meaning between unrelated clocks. At 8.0 ns a bound of one period
+# no longer covers the launch clock's skew, which the bound leaves out, so it is 6 ns
+# (design review, 125 MHz grade, G3).
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks {adc_clk spi_sck}]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks {adc_clk spi_sck}] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks {adc_clk spi_sck}]
 set_false_path -hold -from [get_clocks {adc_clk spi_sck}] -to [get_clocks clk]
 
@@ -53,7 +55,7 @@ set_input_delay -clock spi_sck -clock_fall -max 20.0 [get_ports {spi_mosi spi_cs
 set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 
 # spi_cs_n also enters a two-flop synchronizer on clk, for the frame-enable flag. Its
-# bound counts the 20 ns budget at the pin and then the same 8 ns as other crossings.
+# bound counts the 20 ns budget at the pin and then one core period.
 set_max_delay 28.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
 set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
@@ -74,8 +76,15 @@ set_false_path -hold -to [get_ports irq]
 # SCAN DATA IN FUNCTIONAL MODE
 # The ADC pins also feed the first flop of each scan chain, on clk or spi_sck. With
 # scan_en held low that scan-data pin is never selected, so the path is only bounded:
-# the 11 ns budget at the pin and then the 8 ns of other crossings.
+# the 11 ns budget at the pin and then one core period.
 set_max_delay 19.0 -ignore_clock_latency -from [get_ports {adc_i[*] adc_q[*]}] -to [get_clocks {clk spi_sck}]
+
+# SYNCHRONIZER STAGES
+# The first stage of each two-flop synchronizer drives only its second stage. The path
+# between them is held to 2 ns, so at least 6 ns of each 8 ns period is left for a
+# metastable first stage to resolve, whatever buffering the layout adds (design review,
+# 125 MHz grade, G2).
+set_max_delay 2.0 -from [get_cells *.meta*]
 
 # BOARD DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
