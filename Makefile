@@ -434,8 +434,9 @@ eco1-checksums-case: finish
 # Every view for chip integration in one folder, with a manifest of sizes and checksums.
 # The timing reports, the slack summary and the drop maps come from the last whole
 # sign-off run, which must have read this layout and these constraints, so make signoff
-# goes first. ECO 2's layout is the default; HANDOFF_LEVEL=eco1 takes release 1.1's and
-# HANDOFF_LEVEL=release10 release 1.0's.
+# goes first. ECO 2's layout is the default; HANDOFF_LEVEL=eco1 takes release 1.1's,
+# HANDOFF_LEVEL=release10 release 1.0's and HANDOFF_LEVEL=grade the 125 MHz grade's, with
+# its views and timing at 8.0 ns.
 HANDOFF := build/handoff
 HANDOFF_LEVEL ?= eco2
 ifeq ($(HANDOFF_LEVEL),release10)
@@ -458,8 +459,15 @@ HANDOFF_VIEWS = eco2-views
 HANDOFF_IR_MAKE = IR_DIR=$(ECO2_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco2
 HANDOFF_IR = build/ir_eco2
 HANDOFF_RUN_FLAGS = --final $(ECO2_FLOW)/final
+else ifeq ($(HANDOFF_LEVEL),grade)
+HANDOFF_FLOW = $(GRADE_FLOW)
+HANDOFF_SIGNOFF = $(GRADE_SIGNOFF_OUT)
+HANDOFF_VIEWS = grade-views
+HANDOFF_IR_MAKE = IR_DIR=$(GRADE_SIGNOFF_OUT)/ir FINAL_DEF=$(GRADE_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_125
+HANDOFF_IR = build/ir_125
+HANDOFF_RUN_FLAGS = --sdc func=constraints/xpdr125_func.sdc --sdc mbist=constraints/xpdr125_mbist.sdc
 else
-$(error HANDOFF_LEVEL is eco2, eco1 or release10, not $(HANDOFF_LEVEL))
+$(error HANDOFF_LEVEL is eco2, eco1, release10 or grade, not $(HANDOFF_LEVEL))
 endif
 # An ECO's sign-off run also read the final DEF of the release before it, its frozen start.
 HANDOFF_RUN = python3 scripts/handoff.py --top $(DESIGN_TOP) --view-corners slow typ fast \

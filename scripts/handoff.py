@@ -35,8 +35,16 @@ def main():
     parser.add_argument("--view-corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--timing-corners", nargs="+", required=True)
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=PATH",
+                        help="a mode's constraints where they are not constraints/xpdr_MODE.sdc")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    sdcs = {mode: Path("constraints") / f"xpdr_{mode}.sdc" for mode in arguments.modes}
+    for entry in arguments.sdc:
+        mode, _, path = entry.partition("=")
+        if mode not in sdcs or not path:
+            fail(f"--sdc {entry}: not MODE=PATH for one of the modes")
+        sdcs[mode] = Path(path)
 
     top = arguments.top
     flow = Path(arguments.flow)
@@ -79,7 +87,7 @@ def main():
     compared = {f"final/{top}.def": flow / "final" / f"{top}.def",
                 f"final/{top}.gds": flow / "final" / f"{top}.gds"}
     for mode in arguments.modes:
-        compared[f"constraints/xpdr_{mode}.sdc"] = Path("constraints") / f"xpdr_{mode}.sdc"
+        compared[str(sdcs[mode])] = sdcs[mode]
     for suffix, path in compared.items():
         if arguments.final and suffix.startswith("final/"):
             named = f"{arguments.final}/{suffix[len('final/'):]}"
