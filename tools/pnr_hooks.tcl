@@ -25,3 +25,16 @@ proc hook_after_global_route {} {
 proc hook_repair_design_options {} {
   return -case_ports
 }
+
+# EXTRACTION AT EACH CORNER
+# laypnr's current extraction engine gives 2.3% more wire capacitance than the sign-off's
+# extractor on release 1.2's layout, which cost 81 ps of setup at the slow corner. The
+# engine of commit e6c046fa came within 0.3%, so the corner extractions take it, and the
+# default engine comes back for the estimates after.
+proc hook_before_corner_extraction {} {
+  set_extraction_version e6c046fa
+}
+
+proc hook_after_corner_extraction {} {
+  set_extraction_version main
+}
