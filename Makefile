@@ -17,7 +17,7 @@ FLOW_LIB := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl)))
 FLOW_CHIP := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard $(FLOW_DESIGN)/*.tcl)))
 # Scripts of the stages after placement; the floorplan and placement don't read them.
 FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_checks.tcl clock_trunk.tcl \
-  clock_straps.tcl \
+  clock_straps.tcl corner_timing.tcl \
   hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl) $(addprefix $(FLOW_DESIGN)/,clock.tcl route.tcl eco.tcl)
 FLOW_EARLY := $(filter-out $(FLOW_LATE),$(FLOW_LIB) $(FLOW_CHIP))
 GDS_SCRIPTS := flow/lib/make_gds.sh flow/lib/merge_gds.py flow/lib/metal_fill.py
@@ -328,6 +328,45 @@ closure-case:
 	  grep -q 'host_addr\[0\].*host_rdata\[18\].*	clk	data$$' build/reports/closure_case/func_slow/violations.tsv || \
 	  { echo "closure-case: the run failed, but not on the same-clock path"; exit 1; }
 	@echo "closure-case: rejected as it must be"
+
+# CORNER TIMING
+# The flow's own extraction of a finished layout, one file for each corner, and the
+# worst setup and hold of every mode at the slow and fast corners on it, each mode and
+# corner in a session of its own, against a sign-off run of the same layout. The
+# defaults are release 1.2's layout and sign-off run; CORNER_LAYOUT names another build
+# folder (with flow/final/ below it) and CORNER_SIGNOFF its sign-off run. A difference
+# over 25 ps fails unless CORNER_CAUSES names its cause.
+CORNER_LAYOUT ?= $(ECO2_BUILD)
+CORNER_SIGNOFF ?= $(ECO2_SIGNOFF_OUT)
+CORNER_CAUSES ?= $(ECO2)/corner_causes.tsv
+CORNER_OUT ?= build/reports/corner_timing
+CORNER_JOBS ?= 6
+CORNER_RUN = python3 scripts/closure_report.py --build $(CORNER_LAYOUT) --run "$(PNR_RUN)" \
+  --no-match '$(PNR_NO_MATCH)' --exception-corner none --clock-mode none --jobs $(CORNER_JOBS) \
+  --signoff $(CORNER_SIGNOFF) --tolerance 0.025
+
+.PHONY: corner-parasitics corner-timing corner-timing-case
+
+corner-parasitics:
+	@mkdir -p $(CORNER_OUT)
+	@env BUILD_DIR=$(CURDIR)/$(CORNER_OUT) CORNER_DB=$(CORNER_LAYOUT)/flow/final/$(DESIGN_TOP).odb CORNER_NAME=final \
+	  $(PNR_RUN) scripts/corner_parasitics.tcl > $(CORNER_OUT)/parasitics.log 2>&1 || \
+	  { tail -5 $(CORNER_OUT)/parasitics.log; exit 1; }
+	@grep '^spef: ' $(CORNER_OUT)/parasitics.log
+
+corner-timing: corner-parasitics
+	$(CORNER_RUN) --out $(CORNER_OUT) --causes $(CORNER_CAUSES) \
+	  --spef slow=$(CORNER_OUT)/final_slow.spef --spef fast=$(CORNER_OUT)/final_fast.spef
+
+# The table must reject a fast corner timed on the parasitics scaled for the slow one.
+corner-timing-case: corner-parasitics
+	@if $(CORNER_RUN) --out $(CORNER_OUT)/case --modes func --corners fast \
+	    --spef fast=$(CORNER_OUT)/final_slow.spef > $(CORNER_OUT)/case.log 2>&1; then \
+	  echo "corner-timing-case: the fast corner on slow parasitics passed"; exit 1; fi
+	@grep -q '^FAIL fast: capacitance unit 1.12 PF' $(CORNER_OUT)/case.log || \
+	  { tail -5 $(CORNER_OUT)/case.log; echo "corner-timing-case: the run failed, but not on the scale"; exit 1; }
+	@grep '^FAIL' $(CORNER_OUT)/case.log
+	@echo "corner-timing-case: rejected as it must be"
 
 # PAD LOADS
 # The board load on every output pad against its timing tables, at each corner. It

@@ -89,6 +89,44 @@ def signoff_paths(path):
     return paths
 
 
+# A corner's parasitics must carry the capacitance unit of the sign-off's file for it.
+def capacitance_unit(path):
+    with open(path) as handle:
+        for number, line in enumerate(handle):
+            if line.startswith("*C_UNIT"):
+                return line.split()[1:3]
+            if number > 50:
+                break
+    return None
+
+
+def check_scale(corner, spef, signoff):
+    theirs = glob.glob(os.path.join(signoff, "parasitics", f"{corner}_*.spef"))
+    if len(theirs) != 1:
+        fail(f"no single {corner} extraction in {signoff}/parasitics to take the capacitance unit from")
+        return
+    ours, wanted = capacitance_unit(spef), capacitance_unit(theirs[0])
+    if ours is None or wanted is None:
+        fail(f"{corner}: no *C_UNIT line in {spef if ours is None else theirs[0]}")
+    elif ours != wanted:
+        fail(f"{corner}: capacitance unit {' '.join(ours)} in {spef}, the sign-off's is {' '.join(wanted)}")
+
+
+def read_causes(path):
+    causes = {}
+    if not path:
+        return causes
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle, delimiter="\t", quoting=csv.QUOTE_NONE))
+    if not rows or rows[0] != ["mode", "corner", "check", "cause"]:
+        raise SystemExit(f"FAIL {path}: header not understood")
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != 4:
+            raise SystemExit(f"FAIL {path} line {number}: {len(row)} fields, 4 wanted")
+        causes[tuple(row[:3])] = row[3]
+    return causes
+
+
 # SESSIONS
 def run_session(session, arguments):
     folder = os.path.join(arguments.out, f"{session['mode']}_{session['corner']}")
@@ -105,6 +143,7 @@ def run_session(session, arguments):
         "CLOSURE_EXCEPTIONS": "1" if session["corner"] == arguments.exception_corner else "0",
         "CLOSURE_CLOCKS": "1" if session["mode"] == arguments.clock_mode else "0",
         "CLOSURE_SPEF": arguments.spef.get(session["corner"], ""),
+        "CLOSURE_DEF": arguments.def_file,
         "CLOSURE_THREADS": "1",
     })
     command = shlex.split(arguments.run) + [SCRIPT]
@@ -156,6 +195,11 @@ def main():
     parser.add_argument("--no-match", default="", help="log messages of a constraint that matches nothing")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--own-parasitics", action="store_true", help="the flow's extraction, even with --signoff")
+    parser.add_argument("--def", dest="def_file", default="", help="layout to time, for another than flow/final")
+    parser.add_argument("--tolerance", type=float, help="ns by which each corner's worst slack may differ "
+                        "from the sign-off's")
+    parser.add_argument("--causes", default="", help="table of mode, corner, check and the cause of a "
+                        "difference over the tolerance")
     arguments = parser.parse_args()
     arguments.spef = dict(item.split("=", 1) for item in arguments.spef)
 
@@ -168,6 +212,10 @@ def main():
                 fail(f"no single {corner} extraction in {arguments.signoff}/parasitics")
                 return 1
             arguments.spef.setdefault(corner, found[0])
+    if arguments.signoff:
+        for corner in arguments.corners:
+            if corner in arguments.spef:
+                check_scale(corner, arguments.spef[corner], arguments.signoff)
     sdc = {mode: f"constraints/xpdr_{mode}.sdc" for mode in arguments.modes}
     sdc.update(dict(item.split("=", 1) for item in arguments.sdc))
     os.makedirs(arguments.out, exist_ok=True)
@@ -286,6 +334,30 @@ def main():
         lines.append("No sign-off run was given, so nothing was compared.")
         lines.append("")
 
+    # EACH CORNER
+    # Worst setup and hold of every mode at every corner, against the sign-off's figures
+    # and the worst path of its report. A difference over the tolerance fails unless a
+    # cause is named for it, and a cause named for a row that agrees fails too.
+    causes = read_causes(arguments.causes)
+    corner_rows = []
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            row = {"mode": mode, "corner": corner}
+            for min_max, name in (("max", "setup"), ("min", "hold")):
+                ours = read_table(os.path.join(folders[(mode, corner)], f"paths_{min_max}.tsv"), "paths")
+                if not ours:
+                    fail(f"{mode} {corner}: no {name} paths")
+                    continue
+                row[name] = float(ours[0]["slack"])
+                row[f"{name}_end"] = ours[0]["end"]
+                if arguments.signoff:
+                    theirs = signoff_worst(arguments.signoff, mode, corner, name)
+                    if theirs:
+                        row[f"{name}_signoff"], row[f"{name}_signoff_end"] = theirs
+            corner_rows.append(row)
+    if corner_rows:
+        corner_table(lines, corner_rows, arguments, causes)
+
     # EXCEPTIONS
     exception_corner = arguments.exception_corner
     total_covered = total_unique = total_timed = 0
@@ -325,10 +397,11 @@ def main():
         else:
             lines.append(f"{mode}: no excepted path launches and captures on one clock at a register data pin")
             lines.append("")
-    lines.append(f"All modes: {len(distinct)} distinct exception commands (case analysis included), "
-                 f"{total_covered} endpoints summed over exceptions and modes, {total_unique} summed over "
-                 f"modes counting each endpoint once a mode, of {total_timed} timed endpoints")
-    if arguments.signoff:
+    if exception_corner in arguments.corners:
+        lines.append(f"All modes: {len(distinct)} distinct exception commands (case analysis included), "
+                     f"{total_covered} endpoints summed over exceptions and modes, {total_unique} summed over "
+                     f"modes counting each endpoint once a mode, of {total_timed} timed endpoints")
+    if arguments.signoff and exception_corner in arguments.corners:
         report = os.path.join(arguments.signoff, "report.json")
         if not os.path.isfile(report):
             fail(f"sign-off figures missing: {report}")
@@ -378,12 +451,98 @@ def main():
         lines.append("Failures:")
         lines.extend(f"FAIL {item}" for item in failures)
     else:
-        lines.append("PASS: every session ran and no exception covers a same-clock register data path")
+        passed = ["every session ran"]
+        if arguments.exception_corner in arguments.corners:
+            passed.append("no exception covers a same-clock register data path")
+        if arguments.signoff and arguments.tolerance is not None:
+            passed.append(f"every corner's worst slack is within {arguments.tolerance * 1000:.0f} ps of the "
+                          "sign-off's or has its cause named")
+        lines.append("PASS: " + " and ".join(passed))
     summary = os.path.join(arguments.out, "summary.txt")
     with open(summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"closure: {summary}")
     return 1 if failures else 0
+
+
+# The sign-off's worst slack of a mode and corner from report.json, and the endpoint of
+# its report's worst path, which must give the same slack.
+def signoff_worst(signoff, mode, corner, name):
+    folder = glob.glob(os.path.join(signoff, "timing", mode, f"{corner}_*"))
+    if len(folder) != 1:
+        fail(f"sign-off timing of {mode} at {corner}: {len(folder)} folders")
+        return None
+    report = os.path.join(signoff, "report.json")
+    if not os.path.isfile(report):
+        fail(f"sign-off figures missing: {report}")
+        return None
+    with open(report) as handle:
+        figures = json.load(handle).get("figures", {})
+    key = f"{name}_slack_{mode}_{os.path.basename(folder[0])}_ns"
+    if key not in figures:
+        fail(f"{report}: no figure {key}")
+        return None
+    paths = signoff_paths(os.path.join(folder[0], f"{name}.rpt"))
+    if not paths:
+        return None
+    worst = min(paths, key=lambda path: path[1])
+    if abs(worst[1] - figures[key]) > 0.0005:
+        fail(f"{mode} {corner} {name}: the sign-off's report gives {worst[1]:.4f}, its figure {figures[key]:.4f}")
+    return figures[key], worst[3]
+
+
+def corner_table(lines, rows, arguments, causes):
+    def register(name):
+        return name.rsplit("/", 1)[0] if "/" in name else name
+
+    named = set()
+    explained = []
+    table_rows = []
+    tsv = [["mode", "corner", "setup", "setup_signoff", "setup_difference", "hold", "hold_signoff",
+            "hold_difference", "setup_end", "setup_end_signoff", "hold_end", "hold_end_signoff", "cause"]]
+    for row in rows:
+        cells = [row["mode"], row["corner"]]
+        ends = []
+        notes = []
+        for name in ("setup", "hold"):
+            ours = row.get(name)
+            theirs = row.get(f"{name}_signoff")
+            difference = None if ours is None or theirs is None else ours - theirs
+            cells += ["-" if ours is None else f"{ours:.4f}", "-" if theirs is None else f"{theirs:.4f}",
+                      "-" if difference is None else f"{difference:+.4f}"]
+            end = row.get(f"{name}_end", "-")
+            their_end = row.get(f"{name}_signoff_end", "")
+            ends.append(end if not their_end or register(end) == register(their_end)
+                        else f"{end} (sign-off: {their_end})")
+            key = (row["mode"], row["corner"], name)
+            if arguments.tolerance is not None and difference is not None:
+                if abs(difference) > arguments.tolerance:
+                    if key in causes:
+                        named.add(key)
+                        notes.append(f"{name} {difference * 1000:+.1f} ps: {causes[key]}")
+                    else:
+                        fail(f"{' '.join(key)}: {difference * 1000:+.1f} ps against the sign-off, over "
+                             f"{arguments.tolerance * 1000:.0f} ps with no cause named")
+                        notes.append(f"{name} {difference * 1000:+.1f} ps: no cause named")
+        table_rows.append(cells + ends)
+        tsv.append(cells + [row.get("setup_end", "-"), row.get("setup_signoff_end", "-"),
+                            row.get("hold_end", "-"), row.get("hold_signoff_end", "-"), "; ".join(notes)])
+        explained += [f"{row['mode']} {row['corner']} {note}" for note in notes]
+    for key in sorted(set(causes) - named):
+        fail(f"{' '.join(key)}: a cause is named, but the row agrees within the tolerance or was not timed")
+
+    source = "the sign-off's report.json and reports" if arguments.signoff else "no sign-off run"
+    tolerance = "" if arguments.tolerance is None else f", tolerance {arguments.tolerance * 1000:.0f} ps"
+    lines.append(f"Worst setup and hold at each corner (ns), each mode and corner in a session of its own, "
+                 f"against {source}{tolerance}; an endpoint is shown once where both name the same register")
+    table(lines, ["mode", "corner", "setup", "sign-off", "difference", "hold", "sign-off", "difference",
+                  "setup endpoint", "hold endpoint"], table_rows)
+    if explained:
+        lines.append("Over the tolerance:")
+        lines.extend(f"  {item}" for item in explained)
+        lines.append("")
+    with open(os.path.join(arguments.out, "corner_table.tsv"), "w") as handle:
+        handle.write("\n".join("\t".join(row) for row in tsv) + "\n")
 
 
 def write_failures(out):

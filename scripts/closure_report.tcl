@@ -61,7 +61,8 @@ foreach lef {sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef
     RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef} {
   read_lef [closure_file $platform/lef/$lef]
 }
-set def [closure_file $build/flow/final/xpdr_chip.def]
+set def [closure_file [expr {[info exists ::env(CLOSURE_DEF)] && $::env(CLOSURE_DEF) ne "" ?
+  $::env(CLOSURE_DEF) : "$build/flow/final/xpdr_chip.def"}]]
 read_def $def
 set spef [expr {[info exists ::env(CLOSURE_SPEF)] && $::env(CLOSURE_SPEF) ne "" ? $::env(CLOSURE_SPEF) : "$build/flow/route.spef"}]
 read_spef [closure_file $spef]

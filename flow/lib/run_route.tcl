@@ -90,3 +90,42 @@ read_spef $::build_dir/route_core.spef
 set ::timing_parasitics_ready 1
 flow_report_modes route
 source flow/lib/report_timing.tcl
+
+# REPAIR ON EACH CORNER'S EXTRACTION
+# A design that sets ::corner_repair extracts once more with the kit's via cuts, times
+# slow and fast each on its own parasitics, and repairs setup and hold on them through
+# the router's incremental mode. The route's database and parasitics are then written
+# anew, and the reports of route_repair give each corner's slack after it.
+if {[info exists ::corner_repair] && $::corner_repair} {
+  source flow/lib/corner_timing.tcl
+  flow_corner_parasitics route_before_repair
+  flow_read_corner_parasitics route_before_repair
+  flow_report_modes route_before_repair
+
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
+  flow_legalize
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
+  set violations [check_antennas -report_file $reports/route_antenna.rpt]
+  if {$violations > 0} {
+    repair_antennas $::antenna_cell -ratio_margin $::antenna_ratio_margin
+    flow_legalize
+    global_connect
+    detailed_route -output_drc $reports/route_drc.rpt \
+      -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
+    set violations [check_antennas -report_file $reports/route_antenna.rpt]
+  }
+  flow_verdict antenna_after_corner_repair [expr {$violations == 0}] "$violations nets"
+  flow_check_supply_pins
+  flow_save route
+  flow_check_route $reports/route_drc.rpt $::build_dir/route.def
+
+  flow_corner_parasitics route
+  flow_read_corner_parasitics route
+  flow_report_modes route_repair
+  set ::stage route_repair
+  source flow/lib/report_timing.tcl
+}
