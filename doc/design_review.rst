@@ -484,3 +484,236 @@ after it, on a link's clear and re-enable cycles, and on MBIST's start strobe, f
 and last frozen cycles and first free cycle. None of them failed. The run is judged
 every cycle against the model in its internal-epoch sections, and not in the PPS
 sections, where an epoch has two candidate samples.
+
+125 MHz grade
+-------------
+
+Release 1.2's function was worked through at a ``clk`` period of 8.0 ns from its patched
+RTL, the specification, the grade's constraints and the slow-corner Liberty of both SRAM
+macros. ``adc_clk`` and ``dac_clk`` stay at 25 ns, ``spi_sck`` at 100 ns and scan shift
+at 50 ns. The twelve bench runs of release 1.2 were run on its RTL with
+``+period_ns=8.0``, and again with 8.695 for reference. Release 1.2's routed layout
+(run H's netlist and slow extraction) was timed against the grade's functional
+constraints. The grade is laid out anew, so those figures show where the margins lie
+and sign off nothing. Synchronizer MTBF takes the stage-to-stage slack of that layout
+and an assumed tau and T0, because the kit gives neither. As in the ECO 2 table, *h* is
+the ``clk`` rise that takes an SPI request and *P* the last cycle of a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - Synchronizers into ``clk`` (``pps``, ``spi_cs_n``, the SPI request toggle, the
+       ADC FIFO write pointer with its live flag, the DAC FIFO read pointer, the
+       overflow and underflow toggles, the core reset). Each first stage loses
+       0.695 ns of resolution time. In release 1.2's layout at 8.0 ns the slack from
+       first to second stage is 6.91 to 6.99 ns, and 6.16 ns for the reset
+       synchronizer. With tau 100 ps and T0 200 ps (assumed), a pointer changing at
+       40 MHz goes from 4e19 to 3e16 years, and with tau 150 ps from 4e8 to 3e6 years.
+       A reset release fails with a probability of 4e-29 at tau 100 ps. The
+       synchronizers on ``adc_clk`` and ``spi_sck`` keep about 23.9 ns and 99 ns.
+     - none
+     - No change. MTBF falls by a factor of about 1,100 at tau 100 ps and 110 at
+       tau 150 ps, and stays above a million years for every synchronizer but the one
+       in G2.
+     - Computed in the review notes. Sign-off ``crossings`` checks the structure only.
+   * - G2
+     - DAC underflow synchronizer in release 1.2's layout. Its first stage drives the
+       second through a buffer of 1.07 ns and carries a load that makes its own
+       clock-to-Q 1.06 ns, so 4.56 ns of resolution time is left at 8.0 ns (5.26 ns at
+       8.695 ns). With the toggle changing on every ``adc_clk`` rise, which happens only
+       while reads find the DAC FIFO empty, MTBF is 2e6 years at tau 100 ps and half a
+       year at tau 150 ps. A failure there delays or repeats a sticky ``ERRORS`` bit.
+     - low
+     - Fixed in the grade's constraints: the path from each first stage is held to
+       2 ns (Synchronizer stages), so at least 6 ns of the period is left to resolve
+       whatever the layout adds. Releases 1.0 to 1.2 keep their constraints.
+     - Sign-off ``slack`` on that bound, on the grade's layout.
+   * - G3
+     - The 8.0 ns bound between clocks now equals one core period. Gray-coded pointers
+       need a bit skew below the time between two changes. The pointers launched on
+       ``clk`` (ADC FIFO read, DAC FIFO write) change at least two cycles (16 ns) apart
+       while samples arrive every 25 ns, and on consecutive cycles only when the ADC
+       FIFO drains after ``clk`` has stopped. At 115 MHz the bound lay 0.695 ns inside
+       the period. At 125 MHz it no longer covers that case once the launch clock skew,
+       which the bound ignores, is added. In release 1.2's layout every crossing into
+       ``clk`` takes at most 2.7 ns and every crossing out of it at most 5.1 ns.
+     - low
+     - Fixed in the grade's constraints: the clock-to-clock bounds are 6.0 ns, inside
+       the period again. The other bounds (``rst_n``, ``pps``, ``irq``, ``spi_cs_n`` and
+       the ADC scan-data pins) keep their 8 ns share.
+     - Sign-off ``slack`` and ``constrained`` for the bound. ``irq_sources`` stops
+       ``clk`` and drains a full ADC FIFO without delays.
+   * - G4
+     - Both FIFOs against the clock ratio (3.125 core cycles per sample, 2.875 at
+       115 MHz). A word written at an ``adc_clk`` rise is read 16 to 24 ns later (17.4 to
+       26.1 ns at 115 MHz), one ``clk`` rise more if its pointer resolves late. The ADC
+       FIFO holds at most two words and its write side counts at most 4 of 16. From the
+       ADC FIFO write to the DAC FIFO write takes 64 to 72 ns (70 to 78 ns at 115 MHz),
+       80 ns with a late rise. With reads from 12 ``adc_clk`` cycles after the first
+       write, the DAC FIFO holds 8 or 9 words at both clocks, its write side counts at
+       most 10 of 16 and its read side sees 6 to 8 words at each read.
+     - none
+     - No change. Neither FIFO can overflow or underflow in normal operation at either
+       clock, and the delay from ADC pins to DAC pins stays 15 ``adc_clk`` cycles. The
+       specification's 6 entries are the read side's view.
+     - ``turnaround`` at 8.0 ns (15 cycles), ``resets``, ``workload``. Occupancy from the
+       event model in the review notes.
+   * - G5
+     - SPI request and answer. An SCK period is 12.5 core cycles (11.5 at 115 MHz). A
+       request reaches the register file at *h* + 2, and a memory read answers about 10
+       cycles after *h*. The first read word of a frame allows 6 SCK periods (600 ns,
+       75 cycles) from the header's last bit to the answer, and each later word 31
+       periods. Held write data are taken at *h* + 2, at least 16 ns after their SCK
+       rise, against their 8 ns bound. The frame-enable flag needs ``spi_cs_n`` high for
+       3 cycles of its 100 ns gap. No RTL counts ``clk`` cycles against SCK.
+     - none
+     - No change. A faster ``clk`` only shortens the core side of each handshake.
+     - ``spi_frames`` and ``host_collisions`` at 8.0 ns. The bench's own frame plan in
+       core cycles is G14.
+   * - G6
+     - SRAM reads at 8.0 ns. The slow Liberty gives 6.31 to 6.73 ns from clock to data
+       for the 512x64 macro and 5.04 to 5.46 ns for the 256x64 macro, a 0.4 ns minimum
+       pulse width and no minimum period, so the read path sets the limit. Input setup
+       is at most 0.97 ns and hold at most 1.38 ns, on the BIST and functional pins
+       alike. Release 1.2's layout keeps 0.22 ns (candidate SRAM B) to 0.34 ns at the
+       read registers, against about 0.9 ns at 8.695 ns. On the worst path the macro
+       clock comes 0.32 ns later than its register's. Another 0.22 ns on a gated macro
+       clock or on a data wire fails.
+     - medium
+     - The grade's layout must keep each read register beside its macro and the macro's
+       clock gate near the leaf of that register. Margins in the specification should
+       give about 0.2 ns for the grade.
+     - Sign-off ``slack``, functional and MBIST modes, slow corner. The bench has no
+       delays.
+   * - G7
+     - MBIST duration. March C- takes 5,120 cycles on all six macros in parallel (the
+       results SRAM drops addresses from 256 up), 40.96 us at 125 MHz against 44.52 us.
+       The freeze lasts 5,130 cycles (41.04 us) from the start, and up to 819 cycles
+       more when a pass must end first (47.6 us in all, 51.7 us at 115 MHz).
+     - none
+     - The integration notes give 44.5 us, which becomes 41.0 us for the grade.
+     - ``mbist`` and ``mbist_faults`` at 8.0 ns. ``irq_sources`` measures 5,130 frozen
+       cycles at both clocks.
+   * - G8
+     - ``A_BIST_EN`` has no timing arc in the Liberty, so the net from MBIST's enable
+       flop to the six macros is unconstrained. MBIST leaves two idle cycles on each side
+       of its change, 16 ns at 125 MHz (17.4 ns at 115 MHz). In release 1.2's layout it
+       settles 6.63 ns after the ``clk`` edge at the pin.
+     - low
+     - A 16 ns bound on that net in the grade's constraints would show a detour in the
+       new layout. Without it the margin rests on this one figure.
+     - Open. Sign-off ``constrained`` does not count the pin, which has no check; the
+       figure of 6.63 ns is from release 1.2's layout and was not measured on the
+       grade's.
+   * - G9
+     - Pass against the shortest epoch. A pass ends 819 cycles after its epoch sample
+       reaches ``phase_meas``, 6.55 us or 262 samples at 125 MHz against 7.12 us or 285
+       samples. The shortest epoch is 2,048 samples (51.2 us), so a pass fills 12.8% of
+       it (13.9%). Pass steps count ``clk`` cycles from a ``clk`` event only. The loop
+       unit is busy about 153 cycles with three links dumping together, 49 samples
+       (53 at 115 MHz), inside the 64 samples kept clear of resets and epochs. An
+       integration period of 800 samples is 2,500 cycles (2,300).
+     - none
+     - No change. Every relation counts samples or ``clk`` cycles on both sides, and
+       each margin in samples grows at 125 MHz.
+     - ``workload`` (span 256, fill 48), ``loop_latency`` (26), ``epoch_carry``,
+       ``tone_delay``, and the pass measured by ``irq_sources``, all at 8.0 ns.
+   * - G10
+     - Mode changes and resets. ``test_mode`` and ``scan_en`` are static in each mode,
+       MBIST runs in functional mode on ``clk``, and every clock shifts at 50 ns. The
+       sample-path reset crosses to ``adc_clk`` through a synchronizer and is held for a
+       whole SPI word (3.2 us). The ADC FIFO's read side waits for the write side to show
+       its reset, and the turnaround count starts on the first write. Link, measurement
+       and MBIST steps count ``clk`` cycles only. The chip reset needs four cycles of each
+       clock.
+     - none
+     - No change. Nothing is timed in ``clk`` cycles against another clock.
+     - ``resets``, ``spi_frames``, ``mbist`` and the soft-reset and MBIST cases of
+       ``irq_sources`` at 8.0 ns.
+   * - G11
+     - Rates and constants. Every NCO rate is a fraction of a cycle per sample
+       (``CODE_RATE_INIT`` in half chips per sample), ``INT_LEN`` and ``EPOCH_PERIOD``
+       count samples, and ``TURNAROUND_CYCLES`` counts ``adc_clk`` cycles. The RTL and
+       the model hold no constant derived from 115 MHz, and the bench sets its clock from
+       ``+period_ns`` and measures the step between rises.
+     - none
+     - No change. No result word or DAC sample depends on the ``clk`` period.
+     - Every run at 8.0 ns compares results and DAC samples with the model.
+   * - G12
+     - The 8 ns bound on ``irq`` now equals one period. Counted from the ``clk`` pin, the
+       pin settles up to about 10.8 ns after the rise that changes its source, after the
+       next rise. Release 1.2's layout takes 6.63 ns. After a clearing frame the pin
+       settles about 62 ns after the word's last SCK rise (65 ns at 115 MHz).
+     - none
+     - No change. Nothing on the chip samples ``irq``, the host waits 100 ns, and a
+       glitch is still over within the bound.
+     - Sign-off ``slack`` (``irq`` bound). ``irq_sources`` judges the pin each cycle
+       without delays.
+   * - G13
+     - Release 1.2's routed layout at 8.0 ns, slow corner. The worst setup slack is
+       -0.11 ns, from the SPI host address into ``host_rdata[21]`` (+0.585 ns at
+       8.695 ns). Three endpoints fail and 59 lie within 0.3 ns, among them the MBIST
+       compare of the results SRAM (0.20 ns), a results SRAM data input (0.19 ns) and the
+       loop unit's multiplier (0.16 ns). Recovery keeps 3.05 ns.
+     - medium
+     - Release 1.2's layout can't serve the grade, which is laid out anew at 8.0 ns.
+       These are the paths to watch.
+     - Sign-off ``slack``, every mode and corner, on the grade's layout.
+   * - G14
+     - ``irq_sources`` fails at ``+period_ns=8.0`` on release 1.2's RTL with 11 errors.
+       It plans one-word writes 599 to 601 core cycles apart (``IRQ_CLEAR`` at *P* + 300
+       and a W1C at *P* + 900), 4.8 us at 8.0 ns, while a write frame and its gap take
+       about 4.95 us. Four frames start 134 to 158 ns late, land 17 to 20 cycles after
+       their plan, and the model checks at those cycles fail. Its MBIST check counts
+       5,000 cycles as 1,740 samples, which holds at 8.695 ns only. At 8.0 ns they are
+       1,600 samples, and the first epoch scored after MBIST came 1,702 samples after the
+       start. The run passes at 8.695 ns, has one error at 8.3 ns and 11 errors at
+       8.2, 8.1 and 8.0 ns. The pin matched the model in all 294,518 judged cycles.
+     - high
+     - None here, because the bench is locked. The run needs its frames spaced in time
+       and its sample count taken from ``+period_ns``. Until then the grade's ``bench``
+       and ``gatesim`` groups fail on this run at 8.0 ns although the chip is right;
+       the sign-off's pending list carries them as a fault of the bench.
+     - Open. The other eleven runs pass at 8.0 ns.
+   * - G15
+     - The ``workload`` figure counts core cycles over a run of nearly fixed length
+       (386 us at 8.0 ns, 390 us at 8.695 ns), so it grows with the ``clk`` rate. It
+       reads 48,307 at 8.0 ns against 44,840, under the locked
+       goal of 49,999 by 1,692 cycles. Fitted to both points, the run passes down to
+       about 7.7 ns.
+     - low
+     - No change for 125 MHz. A faster grade would miss the goal with no change in the
+       chip.
+     - ``workload`` and sign-off ``goals``.
+   * - G16
+     - Texts and a side bench still at 115 MHz. The specification gives 8.695 ns in its
+       opening and Clocks, 2,300 cycles for 800 samples and 0.9 ns of SRAM read margin.
+       The interface pin table, the integration notes (Clocks, the board budget table,
+       the MBIST time of 44.5 us, capture timed at 115 MHz, about 65 ns for ``irq``) and
+       the README give the same clock. The ``pps`` minimum of two ``clk`` periods becomes
+       16 ns. The unknown-state bench runs ``clk`` at a fixed 8.695 ns, which does not
+       change what it checks.
+     - low
+     - Fixed. The specification names the grade beside the 115 MHz parts, and the
+       integration notes and the README give its clock and the figures of G7, G9 and G12.
+     - Reading.
+   * - G17
+     - Power and supply drop. Switching power on ``clk`` grows about 8.7%. Run H measured
+       34.9 mW at 115 MHz (10.8 mW in the pads, 7.7 mW in the clock network) and 0.23%
+       of static drop against the 1.6% bar.
+     - none
+     - No change. The drop follows the core current and stays far below the bar.
+     - Sign-off ``power`` and ``ir`` on the grade's layout.
+
+Every case above was worked from the RTL by reading, and from the runs and timing
+named; the bench runs and the re-timing of release 1.2's layout used run H's build. The bench runs have no delays, so G2, G3, G6, G8 and G13 rest on timing of
+release 1.2's layout and must be checked again on the grade's. Only G14 fails a run.
+It needs a bench change that this project can't make, and no test yet places the
+clock-stop drain of G3 with delays.
