@@ -858,3 +858,18 @@ irq-arrivals-case:
 grade-irq-arrivals:
 	$(MAKE) irq-arrivals IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) \
 	  IRQ_SDC=constraints/xpdr125_func.sdc IRQ_OUT=build/reports/irq_125
+
+# The grade's final netlist against its RTL. The hints are the grade's own synthesis.
+grade-equiv: grade-final-layout
+	env TOP=$(DESIGN_TOP) RTL_FILES="$(GRADE_RTL)" $(EQUIV_SCRIPT) $(GRADE_BUILD)/equiv \
+	  $(GRADE_FLOW)/final/$(DESIGN_TOP).v $(GRADE_FLOW)/synth/stages
+
+# Lock, design and the locked bench at 8.0 ns, from the sources alone; front adds the
+# mutants and coverage.
+grade-ci: grade-source tables
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/grade_ci
+
+grade-front: grade-source tables
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/grade_front
+
+.PHONY: grade-equiv grade-ci grade-front
