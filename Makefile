@@ -341,6 +341,7 @@ CORNER_SIGNOFF ?= $(ECO2_SIGNOFF_OUT)
 CORNER_CAUSES ?= $(ECO2)/corner_causes.tsv
 CORNER_OUT ?= build/reports/corner_timing
 CORNER_JOBS ?= 6
+CORNER_FLAGS ?=
 CORNER_RUN = python3 scripts/closure_report.py --build $(CORNER_LAYOUT) --run "$(PNR_RUN)" \
   --no-match '$(PNR_NO_MATCH)' --exception-corner none --clock-mode none --jobs $(CORNER_JOBS) \
   --signoff $(CORNER_SIGNOFF) --tolerance 0.025
@@ -355,7 +356,7 @@ corner-parasitics:
 	@grep '^spef: ' $(CORNER_OUT)/parasitics.log
 
 corner-timing: corner-parasitics
-	$(CORNER_RUN) --out $(CORNER_OUT) --causes $(CORNER_CAUSES) \
+	$(CORNER_RUN) --out $(CORNER_OUT) --causes $(CORNER_CAUSES) $(CORNER_FLAGS) \
 	  --spef slow=$(CORNER_OUT)/final_slow.spef --spef fast=$(CORNER_OUT)/final_fast.spef
 
 # The table must reject a fast corner timed on the parasitics scaled for the slow one.
@@ -405,41 +406,125 @@ pad-load-case:
 	@echo "pad-load-case: all three rejected as they must be"
 
 # WHOLE SIGN-OFF
-# From a clean checkout: release 1.0's layout to GDS, ECO 1 on top of it and ECO 2 on
-# top of that, the three configurations side by side on a third of the cores each, then
-# the project's own scripts on each final netlist and on the drop files of each run.
-.PHONY: signoff eco1-checksums eco1-checksums-case
-
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# From a clean checkout: the layout of each configuration in SIGNOFF_CONFIGS, one sign-off
+# run for each, started by scripts/signoff_schedule.py as memory allows, then the project's
+# own scripts on each final netlist and on the drop files of each run, the checksums of
+# the three releases and the cases.
+SIGNOFF_CONFIGS ?= xpdr xpdr_eco1 xpdr_eco2 xpdr_125
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
+SIGNOFF_RUN ?= signoff run
 
-signoff: finish views eco1-finish eco1-synth eco1-views eco2-finish eco2-synth eco2-views
+.PHONY: signoff signoff-schedule-case eco1-checksums eco1-checksums-case \
+  $(addprefix signoff-scripts-,xpdr xpdr_eco1 xpdr_eco2 xpdr_125)
+
+# Layout and views that each configuration's run reads
+SIGNOFF_NEEDS_xpdr := finish views
+SIGNOFF_NEEDS_xpdr_eco1 := eco1-finish eco1-synth eco1-views
+SIGNOFF_NEEDS_xpdr_eco2 := eco2-finish eco2-synth eco2-views
+SIGNOFF_NEEDS_xpdr_125 := grade-finish grade-views
+$(foreach config,$(SIGNOFF_CONFIGS),$(if $(SIGNOFF_NEEDS_$(config)),,\
+  $(error SIGNOFF_CONFIGS: make signoff has no layout for $(config))))
+
+# Output folders, each with its log beside it
+SIGNOFF_OUT_xpdr = $(SIGNOFF_OUT)/xpdr
+SIGNOFF_OUT_xpdr_eco1 = $(ECO_SIGNOFF_OUT)
+SIGNOFF_OUT_xpdr_eco2 = $(ECO2_SIGNOFF_OUT)
+SIGNOFF_OUT_xpdr_125 = $(GRADE_SIGNOFF_OUT)
+
+# RUN SCHEDULE
+# One run at -j 5 needs up to 21 GB. The sign-off's own process holds about 9 GB from
+# its twentieth minute to its end, the DRC decks up to 12 GB more while five of them run,
+# and the last 25 to 40 minutes hold the longest deck alone, about 14 GB in all. Three runs
+# side by side needed about 64 GB in run H (48 GB resident and 16 GB of swap), while two
+# ran without swap in run G. So at most two runs go at once, and the next one starts only
+# when every running run's drc has begun, so that no two runs begin their DRC together,
+# and when the memory available holds 21 GB on top of what the running runs may still
+# grow to and 2 GB for other jobs. A higher SIGNOFF_JOBS runs more decks at once and
+# needs a higher SIGNOFF_PEAK_MB.
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_PEAK_MB ?= 21000
+SIGNOFF_RESERVE_MB ?= 2000
+SIGNOFF_SCHEDULE = python3 scripts/signoff_schedule.py --command="$(SIGNOFF_RUN)" --jobs $(SIGNOFF_JOBS) \
+  --flags="$(SIGNOFF_FLAGS)" --slots $(SIGNOFF_SLOTS) --peak-mb $(SIGNOFF_PEAK_MB) --reserve-mb $(SIGNOFF_RESERVE_MB)
+
+signoff: signoff-schedule-case $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEEDS_$(config)))
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: three configurations, logs in $(SIGNOFF_OUT)/xpdr.log, xpdr_eco1.log and xpdr_eco2.log"
-	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xpdr > $(SIGNOFF_OUT)/xpdr.log 2>&1 & \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(SIGNOFF_OUT)/xpdr_eco1.log 2>&1 & \
-	  signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT) > $(SIGNOFF_OUT)/xpdr_eco2.log 2>&1 & \
-	  wait
-	@tail -n 40 $(SIGNOFF_OUT)/xpdr.log
-	@tail -n 40 $(SIGNOFF_OUT)/xpdr_eco1.log
-	@tail -n 40 $(SIGNOFF_OUT)/xpdr_eco2.log
+	$(SIGNOFF_SCHEDULE) --record $(SIGNOFF_OUT)/schedule.tsv \
+	  $(foreach config,$(SIGNOFF_CONFIGS),signoff/$(config).toml=$(SIGNOFF_OUT_$(config)))
+	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) signoff-scripts-$$config || exit 1; done
+	$(MAKE) eco1-checksums eco1-checksums-case eco2-checksums eco2-checksums-case release12-checksums release12-checksums-case
+	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case
+
+# The scheduler must reject a run that ends in SIGNOFF FAIL, one killed before its
+# verdict, one killed after it and one that ran only some checks, and must give up when
+# the memory never frees. A script stands in for the sign-off command and ends as its configuration's
+# name says.
+SCHEDULE_CASE := build/schedule_case
+SCHEDULE_CASE_RUN = $(SIGNOFF_SCHEDULE) --command="sh tests/cases/signoff_schedule/fake_signoff.sh" --poll 0.2 \
+  --peak-mb 1 --reserve-mb 0
+
+signoff-schedule-case:
+	@rm -rf $(SCHEDULE_CASE) && mkdir -p $(SCHEDULE_CASE)
+	@$(SCHEDULE_CASE_RUN) --flags=--record pass=$(SCHEDULE_CASE)/pass open=$(SCHEDULE_CASE)/open \
+	    > $(SCHEDULE_CASE)/good.log 2>&1 || \
+	  { cat $(SCHEDULE_CASE)/good.log; echo "signoff-schedule-case: a PASS and an OPEN run were rejected"; exit 1; }
+	@grep -q '^fake sign-off: pass -j [0-9]* --record --out $(SCHEDULE_CASE)/pass$$' $(SCHEDULE_CASE)/pass.log || \
+	  { echo "signoff-schedule-case: the command line did not reach the sign-off command"; exit 1; }
+	@awk '/ pass: drc began/ { drc = NR } / open: started/ { start = NR } END { exit !(drc && start > drc) }' \
+	  $(SCHEDULE_CASE)/good.log || { echo "signoff-schedule-case: the second run started before the first one's drc"; exit 1; }
+	@if $(SCHEDULE_CASE_RUN) open=$(SCHEDULE_CASE)/open fail=$(SCHEDULE_CASE)/fail crash=$(SCHEDULE_CASE)/crash \
+	    late=$(SCHEDULE_CASE)/late partial=$(SCHEDULE_CASE)/partial > $(SCHEDULE_CASE)/bad.log 2>&1; then \
+	  echo "signoff-schedule-case: the failed runs passed"; exit 1; fi
+	@grep -E '^(ok  |FAIL) ' $(SCHEDULE_CASE)/bad.log
+	@grep -q '^ok   open: exit 0' $(SCHEDULE_CASE)/bad.log && \
+	  grep -q '^FAIL fail: exit 1 .*SIGNOFF FAIL' $(SCHEDULE_CASE)/bad.log && \
+	  grep -q '^FAIL crash: killed by signal 9 .*no verdict' $(SCHEDULE_CASE)/bad.log && \
+	  grep -q '^FAIL late: killed by signal 9 .*SIGNOFF OPEN' $(SCHEDULE_CASE)/bad.log && \
+	  grep -q '^FAIL partial: exit 0 .*SIGNOFF PARTIAL' $(SCHEDULE_CASE)/bad.log && \
+	  grep -q '^signoff schedule: 4 of 5 runs not signed off' $(SCHEDULE_CASE)/bad.log || \
+	  { echo "signoff-schedule-case: the runs failed, but not as each should"; exit 1; }
+	@if $(SCHEDULE_CASE_RUN) --peak-mb 100000000 --give-up 0.01 pass=$(SCHEDULE_CASE)/pass \
+	    > $(SCHEDULE_CASE)/memory.log 2>&1; then \
+	  echo "signoff-schedule-case: a run with no memory for it passed"; exit 1; fi
+	@grep -q '^FAIL pass: not started' $(SCHEDULE_CASE)/memory.log || \
+	  { echo "signoff-schedule-case: the run with no memory for it failed for another reason"; exit 1; }
+	@echo "signoff-schedule-case: the failed, killed, partial and unstarted runs rejected as they must be"
+
+# PROJECT SCRIPTS
+# The simulations, drop report and closure report of each configuration's final layout
+# and sign-off run, and its equivalence and cases
+signoff-scripts-xpdr:
 	$(MAKE) scan-sim xcheck NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
 	$(MAKE) ir-report IR_DIR=$(SIGNOFF_OUT)/xpdr/ir
 	$(MAKE) closure
+
+signoff-scripts-xpdr_eco1:
 	$(MAKE) scan-sim xcheck NETLIST=$(ECO_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(ECO_FLOW)/reports/scan_chains.txt \
 	  SIM_BUILD=build/testsims/eco1 RTL_FILES="$(ECO_RTL)"
 	$(MAKE) ir-report IR_DIR=$(ECO_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco1
 	$(MAKE) closure CLOSURE_BUILD=$(ECO_BUILD) CLOSURE_SIGNOFF=$(ECO_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco1
+	$(MAKE) eco1-equiv
+
+signoff-scripts-xpdr_eco2:
 	$(MAKE) scan-sim xcheck xcheck-case NETLIST=$(ECO2_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(ECO2_FLOW)/reports/scan_chains.txt \
 	  SIM_BUILD=build/testsims/eco2 RTL_FILES="$(ECO2_RTL)"
 	$(MAKE) ir-report IR_DIR=$(ECO2_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco2
 	$(MAKE) closure CLOSURE_BUILD=$(ECO2_BUILD) CLOSURE_SIGNOFF=$(ECO2_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco2
-	$(MAKE) eco1-equiv eco1-checksums eco1-checksums-case eco2-equiv eco2-equiv-case eco2-checksums eco2-checksums-case eco2-splice-case
-	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case
-	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr.log || { echo "signoff: release 1.0 not signed off"; exit 1; }
-	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr_eco1.log || { echo "signoff: ECO 1 not signed off"; exit 1; }
-	@grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/xpdr_eco2.log || { echo "signoff: ECO 2 not signed off"; exit 1; }
+	$(MAKE) eco2-equiv eco2-equiv-case eco2-splice-case
+
+# The grade keeps its own clk and MBIST constraints in the closure report.
+signoff-scripts-xpdr_125:
+	$(MAKE) scan-sim xcheck xcheck-case NETLIST=$(GRADE_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(GRADE_FLOW)/reports/scan_chains.txt \
+	  SIM_BUILD=build/testsims/grade RTL_FILES="$(GRADE_RTL)"
+	$(MAKE) ir-report IR_DIR=$(GRADE_SIGNOFF_OUT)/ir FINAL_DEF=$(GRADE_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_125
+	$(MAKE) closure CLOSURE_BUILD=$(GRADE_BUILD) CLOSURE_SIGNOFF=$(GRADE_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_125 \
+	  CLOSURE_FLAGS="--sdc func=constraints/xpdr125_func.sdc --sdc mbist=constraints/xpdr125_mbist.sdc"
+	$(MAKE) scan-irq-case NETLIST=$(GRADE_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(GRADE_FLOW)/reports/scan_chains.txt \
+	  SIM_BUILD=build/testsims/grade
+	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing
+	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
 
 # Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
 # those of commit 7bb8edf. The GDS writer stamps the time in the stream, so the GDS is
@@ -656,7 +741,8 @@ ECO2_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_eco2
 ECO2_HELD := Metal5,TopMetal1,TopMetal2,Via4,TopVia1,TopVia2
 
 .PHONY: eco1-lock eco2-ci eco2-equiv-case eco2-source eco2-synth eco2-parasitics eco2 eco2-finish eco2-views eco2-front eco2-equiv \
-  eco2-bench-case eco2-checksums eco2-checksums-case eco2-splice-case picture-eco2
+  eco2-bench-case eco2-checksums eco2-checksums-case release12-checksums release12-checksums-case eco2-splice-case \
+  picture-eco2
 
 eco2-source:
 	$(call stage,eco2_source,$(RTL_FILES) model/xpdr_model_pkg.sv $(wildcard tb/*.sv) design.json \
@@ -762,6 +848,32 @@ eco2-checksums-case: eco1-finish eco2
 	  test $$(grep -c '^<' build/checksums_case11/diff.txt) -eq 1 || \
 	  { echo "eco2-checksums-case: the comparison failed, but not on the final DEF alone"; exit 1; }
 	@echo "eco2-checksums-case: the other final DEF rejected as it must be"
+
+# Release 1.2's final DEF and GDS as this checkout rebuilds them must equal those of
+# commit e10c36c, the GDS with its header dates zeroed.
+RELEASE12_SUMS = $(ECO2)/release12.sha256
+
+release12-checksums: eco2-finish
+	@mkdir -p build/reports
+	@sh scripts/release_checksums.sh $(ECO2_FLOW) $(DESIGN_TOP) final > build/reports/release12_checksums.txt
+	@cat build/reports/release12_checksums.txt
+	@grep -v '^#' $(RELEASE12_SUMS) | diff - build/reports/release12_checksums.txt > /dev/null || \
+	  { echo "release12-checksums: release 1.2's layout differs from commit e10c36c's"; exit 1; }
+	@echo "release12-checksums: release 1.2's layout equals commit e10c36c's"
+
+# The comparison must fail on another layout: here release 1.1's final DEF stands in for
+# release 1.2's.
+release12-checksums-case: eco2-finish
+	@rm -rf build/checksums_case12 && mkdir -p build/checksums_case12/final
+	@ln -s $(abspath $(ECO_FLOW)/final/$(DESIGN_TOP).def) build/checksums_case12/final/$(DESIGN_TOP).def
+	@ln -s $(abspath $(ECO2_FLOW)/final/$(DESIGN_TOP).gds) build/checksums_case12/final/$(DESIGN_TOP).gds
+	@sh scripts/release_checksums.sh build/checksums_case12 $(DESIGN_TOP) final > build/checksums_case12/sums.txt
+	@if grep -v '^#' $(RELEASE12_SUMS) | diff - build/checksums_case12/sums.txt > build/checksums_case12/diff.txt; then \
+	  echo "release12-checksums-case: the other layout passed"; exit 1; fi
+	@grep -q '^< .*final/$(DESIGN_TOP).def$$' build/checksums_case12/diff.txt && \
+	  test $$(grep -c '^<' build/checksums_case12/diff.txt) -eq 1 || \
+	  { echo "release12-checksums-case: the comparison failed, but not on the final DEF alone"; exit 1; }
+	@echo "release12-checksums-case: the other final DEF rejected as it must be"
 
 # The splice must refuse a route that changed a held layer: here one Metal5 wire of the
 # scratch route moves by a track.
@@ -873,3 +985,11 @@ grade-front: grade-source tables
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/grade_front
 
 .PHONY: grade-equiv grade-ci grade-front
+
+# The flow's corner timing of the grade's final layout against its sign-off run.
+grade-corner-timing:
+	$(MAKE) corner-timing CORNER_LAYOUT=$(GRADE_BUILD) CORNER_SIGNOFF=$(GRADE_SIGNOFF_OUT) \
+	  CORNER_CAUSES=$(GRADE)/corner_causes.tsv CORNER_OUT=build/reports/corner_timing_125 \
+	  CORNER_FLAGS="--sdc func=constraints/xpdr125_func.sdc --sdc mbist=constraints/xpdr125_mbist.sdc"
+
+.PHONY: grade-corner-timing
