@@ -202,7 +202,8 @@ early: place
 equiv: place
 	env TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" $(EQUIV_SCRIPT) $(BUILD)/equiv $(BUILD)/place.v $(BUILD)/synth/stages
 
-ci: front flow-ci equiv early pad-load pad-load-case eco1-lock eco1-bench-case eco2-ci eco2-bench-case
+ci: front flow-ci equiv early pad-load pad-load-case eco1-lock eco1-bench-case eco2-ci eco2-bench-case grade-ci \
+  signoff-schedule-case
 	@echo "ci: passed"
 
 # SIMULATIONS
@@ -993,3 +994,12 @@ grade-corner-timing:
 	  CORNER_FLAGS="--sdc func=constraints/xpdr125_func.sdc --sdc mbist=constraints/xpdr125_mbist.sdc"
 
 .PHONY: grade-corner-timing
+
+# The grade's final layout, which the README shows beside release 1.2's.
+picture-grade: grade-finish
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(GRADE_FLOW)/final/$(DESIGN_TOP).def \
+	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_final_125.png \
+	  openroad -no_splash -exit flow/lib/picture.tcl
+
+.PHONY: picture-grade
