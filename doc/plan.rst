@@ -835,3 +835,12 @@ Margins
   the next rising edge, 50 ns after it at 10 MHz; MISO leaves its falling-edge register
   and must reach the pin 20 ns before the rising edge. Each side keeps about 25 ns after
   the pads.
+* Host register reads. The read mux gathers a word from every unit into ``host_rdata``
+  in one cycle, over wires that cross the core, and at 115 MHz it held the worst setup
+  slack at the slow corner. For the 125 MHz grade (release 2.0) each register word that
+  the host can read has a select flop, loaded with ``host_addr`` from a decode of the held
+  SPI address, so the mux starts at flops. The held address changes only on the
+  ``spi_sck`` rise that toggles the request, before rise *h*, so the decode has more than
+  a whole cycle before the load at rise *h* + 2. The host's half of a candidate word is
+  picked by a select of its own and not by the scorer's macro select. No access changes
+  its cycle.
