@@ -524,7 +524,7 @@ signoff-scripts-xpdr_125:
 	  CLOSURE_FLAGS="--sdc func=constraints/xpdr125_func.sdc --sdc mbist=constraints/xpdr125_mbist.sdc"
 	$(MAKE) scan-irq-case NETLIST=$(GRADE_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(GRADE_FLOW)/reports/scan_chains.txt \
 	  SIM_BUILD=build/testsims/grade
-	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing
+	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing grade-front-115
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
 
 # Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
@@ -1003,3 +1003,20 @@ picture-grade: grade-finish
 	  openroad -no_splash -exit flow/lib/picture.tcl
 
 .PHONY: picture-grade
+
+# With no mutant on, the locked bench's irq_sources run fails at 8.0 ns (design review,
+# 125 MHz grade, G14), so the sign-off can't draw mutants or measure coverage on the
+# grade's configuration. The grade's RTL is run instead at 8.695 ns, with release 1.2's
+# design.json, through release 1.2's configuration.
+GRADE115_SRC := $(GRADE_BUILD)/src115
+
+grade-source-115:
+	$(call stage,grade_source115,$(RTL_FILES) model/xpdr_model_pkg.sv $(wildcard tb/*.sv) design.json \
+	  $(ECO2_PATCHES) $(wildcard $(GRADE)/rtl.patch) scripts/eco_source.py,,$(GRADE115_SRC)/design.json, \
+	  python3 scripts/eco_source.py --out $(GRADE115_SRC) $(ECO2_PATCHES) $(wildcard $(GRADE)/rtl.patch))
+
+grade-front-115: grade-source-115 tables
+	signoff run $(ECO2_CONFIG) -D source=$(GRADE115_SRC) --only bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/grade_front115
+
+.PHONY: grade-source-115 grade-front-115
