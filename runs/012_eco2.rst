@@ -327,16 +327,44 @@ coverage, lines / branches             99.6% / 99.1%       99.6% / 99.1%
 rtl compare points on random cycles    348                 347
 =====================================  ==================  ==================
 
+Release run
+-----------
+
+``signoff run signoff/xpdr_eco2.toml --release -j 5`` ran once on run H's build, from a
+clean checkout of commit dbd4c71 beside the project (release 1.2's final DEF
+``6f33ee47...`` and GDS ``df1d3691...`` with dates zeroed, as run H's), in 1 hour 2
+minutes, with 9.7 GB in the sign-off's own process and 27 GB in use on the machine at
+most. It ended::
+
+    SIGNOFF FAIL xpdr_eco2 (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+    FAIL  electrical   19 of 28 items passed, 1105 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04)
+            (the same line for each of the nine modes and corners, 1.024e+04 fF at typical and fast)
+    PASS  frozen       13 of 13 items passed, 594 s
+    PASS  slack        60 of 60 items passed, 1205 s
+    PASS  drc          3 of 3 items passed, 2910 s
+    PASS  ir           2 of 2 items passed, 2994 s
+    PASS  lvs          25 of 25 items passed, 3717 s
+
+Every check but ``electrical`` passed, with the figures of run H. The release lets no
+row stay open, so the ``spi_miso`` item, which the sign-off counts with the pad's pin
+capacitance twice (pending row, ``tool:``), fails it as it failed release 1.1's. Release
+1.2 is not signed off.
+
 What failed or went unchecked
 -----------------------------
 
-* The release run of ECO 2's configuration (``--release``) was not made, for want of
-  time after run H. Its electrical item would fail as release 1.1's did, since a release
-  lets no row stay open.
+* The release run ended SIGNOFF FAIL on the ``spi_miso`` capacitance item alone (above).
 * The first trials failed as listed above; the method changed after each.
-* The glitch of ``irq`` is not shown by any run, since simulation has no delays; only
-  the latest arrivals bound it, and the earliest were not reported.
-* ``irq`` in scan shift is neither checked nor masked by ``make scan-sim``.
+* The glitch of ``irq`` is not shown by any run, since simulation has no delays. In
+  run H only the latest arrivals bounded it. ``make irq-arrivals``, added later, reports
+  both ends on run H's layout and sign-off parasitics: earliest 5.662 ns
+  (``results_ready``) and latest 6.681 ns (``errors[2]``) at the slow corner, a spread
+  of 1.019 ns, and 2.134 to 2.780 ns at the fast corner, 0.646 ns. The 0.32 ns given
+  before was the spread of the latest arrivals alone.
+* In run H ``irq`` in scan shift was neither checked nor masked by ``make scan-sim``.
+  It now checks ``irq`` after every shift pulse against the OR of its six source flops
+  (291 cycles on release 1.2's final netlist, none wrong), with a bad case.
 * ``adc_overflow`` can't be set alone from the pins, and the bench judges ``irq`` every
   cycle only in its internal-epoch sections.
 * ``make eco2-equiv-case`` was added after run H and ran on a build equal to run H's,
