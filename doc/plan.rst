@@ -14,7 +14,9 @@ integer from a list of candidates, and leaves the results for the host, which re
 them over SPI.
 
 The chip is built on IHP SG13G2 as a flat core in a 70-pad ring with seal ring and
-fill. The core clock is 115 MHz (8.695 ns).
+fill. The core clock is 115 MHz (8.695 ns). The 125 MHz grade (release 2.0) has release
+1.2's function, die and pad ring, laid out anew with the core clock and MBIST at 125 MHz
+(8.0 ns); every other clock and budget is that of the 115 MHz parts.
 
 This document is the specification. Ports, the SPI frame, the register map and the
 result format are in the interface document (doc/interface.rst). The reference model
@@ -658,7 +660,8 @@ Clocks
 ===========  ==========  ====================================================================
 clock        period      reaches
 ===========  ==========  ====================================================================
-``clk``      8.695 ns    everything but the sample edges and the SPI shifter
+``clk``      8.695 ns    everything but the sample edges and the SPI shifter (8.0 ns in the
+                         125 MHz grade)
 ``adc_clk``  25 ns       ADC capture, ADC FIFO write side, DAC FIFO read side, DAC outputs
 ``dac_clk``  25 ns       generated from ``adc_clk`` on its output pad, through one clock cell
 ``spi_sck``  100 ns min  SPI shift register, bit counter and MISO register
