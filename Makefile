@@ -17,7 +17,7 @@ FLOW_LIB := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl)))
 FLOW_CHIP := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard $(FLOW_DESIGN)/*.tcl)))
 # Scripts of the stages after placement; the floorplan and placement don't read them.
 FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_checks.tcl clock_trunk.tcl \
-  clock_straps.tcl corner_timing.tcl \
+  clock_straps.tcl corner_timing.tcl spares.tcl \
   hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl) $(addprefix $(FLOW_DESIGN)/,clock.tcl route.tcl eco.tcl)
 FLOW_EARLY := $(filter-out $(FLOW_LATE),$(FLOW_LIB) $(FLOW_CHIP))
 GDS_SCRIPTS := flow/lib/make_gds.sh flow/lib/merge_gds.py flow/lib/metal_fill.py

@@ -813,6 +813,19 @@ Metal2 to Metal4 to make room, so the ECO allows up to 20 rerouted nets. The spa
 hold no flip-flop, so the OR has no register of its own, and a change that needs a
 register can't be made in metal alone in this chip.
 
+125 MHz grade. The grade's layout carries its own 40 spare sets, with the names and
+points given above, and each set also holds a ``sg13g2_dfrbpq_1``, so a later change
+that needs a register can be made in metal. The sets are placed by the route stage
+after the clock tree is built and before any wire. Every cell starts at its set's
+point, and the legaliser then moves the spares alone onto free sites while every other
+cell is locked, so the tree and the scan chains stay as they were. The spares are
+therefore routed, extracted and compared by LVS with the rest of the chip. The flop's
+clock, data and reset are on the set's tie-low net, so it is held cleared and is never
+clocked. It is not a scan flop and is in no chain, because the chains are stitched at
+placement, before the spares exist, and a flop with a tied clock could not shift. A
+register made from a spare flop is therefore outside scan. The route stage writes the
+counts and each set's point to ``reports/spares.txt`` in the build folder.
+
 Margins
 -------
 
