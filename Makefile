@@ -524,7 +524,7 @@ signoff-scripts-xpdr_125:
 	  CLOSURE_FLAGS="--sdc func=constraints/xpdr125_func.sdc --sdc mbist=constraints/xpdr125_mbist.sdc"
 	$(MAKE) scan-irq-case NETLIST=$(GRADE_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(GRADE_FLOW)/reports/scan_chains.txt \
 	  SIM_BUILD=build/testsims/grade
-	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing grade-front-115
+	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing grade-timing-bar-case grade-front-115
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
 
 # Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
@@ -1020,3 +1020,16 @@ grade-front-115: grade-source-115 tables
 	  --out $(SIGNOFF_OUT)/grade_front115
 
 .PHONY: grade-source-115 grade-front-115
+
+# The timing bar must stop the grade's placement stage when it is set above the slack.
+grade-timing-bar-case: grade-place
+	@rm -rf $(GRADE_BUILD)/timing_bar_case && mkdir -p $(GRADE_BUILD)/timing_bar_case
+	@if env BUILD_DIR=$(CURDIR)/$(GRADE_BUILD)/timing_bar_case FLOW_DESIGN=flow/xpdr125 CASE_DB=$(GRADE_FLOW)/place.odb \
+	    $(PNR_RUN) tests/cases/timing_bar.tcl > $(GRADE_BUILD)/timing_bar_case/case.log 2>&1; then \
+	  echo "grade-timing-bar-case: the placement under the bar passed"; exit 1; fi
+	@grep -q '^FLOW-FAIL: timing_bar: worst setup .* against 4.000 ns' $(GRADE_BUILD)/timing_bar_case/case.log || \
+	  { tail -5 $(GRADE_BUILD)/timing_bar_case/case.log; echo "grade-timing-bar-case: the stage failed, but not on the bar"; exit 1; }
+	@grep '^FLOW-FAIL' $(GRADE_BUILD)/timing_bar_case/case.log
+	@echo "grade-timing-bar-case: the placement under the bar stopped as it must"
+
+.PHONY: grade-timing-bar-case

@@ -48,3 +48,19 @@ dict for {group value} $worst {
     $group $value [dict get $total $group] [dict get $count $group]]
 }
 close $handle
+
+# TIMING BAR BEFORE ROUTING
+# A design that sets ::timing_bar_fraction stops at placement and after the tree when
+# the worst setup slack, scan flops, clock gates, derates and uncertainty in, lies more
+# than that share of the clk period below zero; routing then never starts.
+if {[info exists ::timing_bar_fraction] && $::stage in {place cts}} {
+  set summary [flow_capture $reports/${::stage}_bar.rpt { report_worst_slack -max -digits 3 }]
+  if {![regexp {worst slack max (-?[0-9.]+)} $summary -> worst]} {
+    flow_fail "timing bar: no worst slack in $summary"
+  }
+  set period [get_property [get_clocks clk] period]
+  set bar [expr {-$::timing_bar_fraction * $period}]
+  flow_verdict timing_bar [expr {$worst >= $bar}] \
+    [format "worst setup %.3f ns against %.3f ns (%.0f%% of %.3f ns)" $worst $bar \
+      [expr {100 * $::timing_bar_fraction}] $period] 1
+}

@@ -71,6 +71,9 @@ set ::band_max_density 64             ;# percent, partial blockage over each lin
 set ::place_seed 1
 set ::place_repair_timing 1
 set ::place_setup_margin 0.0
+# Routing starts only when the slow corner is within 5% of the period at placement and
+# after the tree.
+set ::timing_bar_fraction 0.05
 
 # SCAN
 set ::scan_map {
