@@ -44,3 +44,37 @@ proc flow_read_corner_parasitics {name} {
   }
   set ::timing_parasitics_ready 1
 }
+
+# TREES OF HELD PORTS
+# Every buffer and inverter below drive 4 in the fan-out of a port's pad, through buffers
+# and inverters alone, is swapped for the drive-4 cell of its kind. Cells grow in place,
+# so the caller legalizes and routes.
+proc flow_strengthen_port_tree {port} {
+  set db [ord::get_db]
+  set nets [list [pad_core_net $port]]
+  set swapped {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} {
+        continue
+      }
+      if {$drive < 4} {
+        $inst swapMaster [$db findMaster sg13g2_${kind}_4]
+        lappend swapped [$inst getName]
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  puts "held port $port: [llength $swapped] cells to drive 4: $swapped"
+  return $swapped
+}

@@ -103,6 +103,13 @@ if {[info exists ::corner_repair] && $::corner_repair} {
   flow_report_modes route_before_repair
 
   global_route -start_incremental
+  # Slew and load first, on each corner's parasitics. A net that case analysis holds
+  # constant carries no slew in the timer, so repair passes it by; the sign-off still
+  # judges it. The buffers and inverters that fan a held port out get drive 4 at least.
+  repair_design -slew_margin $::design_margin -cap_margin $::design_margin {*}[flow_hook repair_design_options]
+  foreach port $::held_port_trees {
+    flow_strengthen_port_tree $port
+  }
   repair_timing -setup -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
   flow_legalize
   global_connect

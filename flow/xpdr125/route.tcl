@@ -17,3 +17,8 @@ set ::extraction_rules $::platform_dir/rcx_patterns.rules
 # TIMING ON EACH CORNER'S EXTRACTION
 # After detailed routing, slow and fast are timed and repaired on their own extraction.
 set ::corner_repair 1
+
+# Ports that case analysis holds in the functional modes and whose fan-out the flow's
+# timer sees no slew on: test_mode's buffers reach the scan-out muxes at the DAC pads and
+# the reset bypasses across the die (scan_en has a tree of its own).
+set ::held_port_trees {test_mode}
