@@ -6,7 +6,7 @@ test program. These notes give what they must provide and what they can rely on.
 registers and formats are in the Molfetta-XPDR interface, and behaviour is in the
 Molfetta-XPDR specification.
 
-Three releases exist. Release 1.0 is the layout of sign-off run F, which ``make signoff``
+Four releases exist. Release 1.0 is the layout of sign-off run F, which ``make signoff``
 made from a clean checkout of commit 7bb8edf (run record "Closure", section Whole
 sign-off, run F). Release 1.1 is ECO 1 on that layout (run record "ECO 1"): an epoch
 sample that is not scored is no longer latched, two hold paths gain margin, and 40
@@ -16,6 +16,8 @@ placement of every release 1.0 cell, clock tree and scan chains are those of rel
 layers alone, in which ``irq`` also signals the ``ERRORS`` bits. No cell is added,
 removed or moved, and release 1.1's base layers, Metal5, TopMetal1 and TopMetal2 are
 reused unchanged. All three releases rebuild from the same checkout (Release 1.2).
+Release 2.0 is the 125 MHz grade, release 1.2's function laid out anew with ``clk`` at
+8.0 ns (125 MHz grade (release 2.0) below); it rebuilds from the same checkout too.
 Figures marked *run F* come from release 1.0's run, and figures marked *run D* from the
 run before it (commit a8b4a30), whose RTL, pad ring, die, placement and scan chains
 equal run F's.
@@ -91,7 +93,75 @@ It needs new base layers.
 
 Builds. Releases 1.0 and 1.1 stay buildable from the same checkout as release 1.2.
 ``make handoff`` gathers release 1.2's views by default, release 1.1's with
-``HANDOFF_LEVEL=eco1`` and release 1.0's with ``HANDOFF_LEVEL=release10``.
+``HANDOFF_LEVEL=eco1``, release 1.0's with ``HANDOFF_LEVEL=release10`` and the 125 MHz
+grade's with ``HANDOFF_LEVEL=grade``.
+
+125 MHz grade (release 2.0)
+---------------------------
+
+Release 2.0 is the 125 MHz grade: release 1.2's function laid out anew from synthesis
+with ``clk`` at 8.0 ns (run record "125 MHz grade"). The die, pad ring, pad order, bond
+pads, seal ring, pins, register map, modes and every pin-level cycle count are release
+1.2's, so the board and the test program change only where this section says. The
+layout, placement and routing are new, and its GDS, LEF, netlist and timing models are
+its own (``make handoff HANDOFF_LEVEL=grade``).
+
+Clock. ``clk`` runs at up to 125 MHz (8.0 ns), MBIST with it. ``adc_clk`` and
+``dac_clk`` stay at 40 MHz, ``spi_sck`` at up to 10 MHz and scan shift at 20 MHz; the
+board budgets of the pin table below hold unchanged. A ``pps`` pulse must stay high
+for two ``clk`` periods, 16 ns.
+
+Durations at 125 MHz, counted in ``clk`` cycles as in the 115 MHz parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 115 MHz parts
+     - 125 MHz grade
+   * - MBIST, March C- on all six macros in parallel (5,120 cycles)
+     - 44.5 us
+     - 41.0 us
+   * - MBIST freeze from the start write, no pass running (5,130 cycles)
+     - 44.6 us
+     - 41.0 us
+   * - MBIST freeze with a pass to finish first (up to 5,949 cycles)
+     - 51.7 us
+     - 47.6 us
+   * - pass per epoch, from the epoch sample to its last cycle (819 cycles)
+     - 7.12 us, 285 samples
+     - 6.55 us, 262 samples
+   * - pass against the shortest epoch (2,048 samples)
+     - 13.9%
+     - 12.8%
+   * - ``irq`` settled after a clearing frame's last SCK rise
+     - about 65 ns
+     - about 62 ns
+
+The host still samples ``irq`` no earlier than 100 ns after ``spi_cs_n`` rises. Each
+MBIST macro runs the same March in parallel, so the time per macro is the time of the
+whole run.
+
+Power. On the power-virus workload the grade draws 37.34 mW (sign-off run J), against
+34.88 mW for release 1.2 at 115 MHz (run H). At 1.25 times that load the worst static
+drop is 0.309% on VDD and 0.339% on VSS, and 0.309% and 0.339% at the worst clock cell
+(``make ir-report`` on run J; release 1.2: 0.290%, 0.250% and 0.290%), against the 2%
+and 1.5% bars. The supply pads, their order and the bonding are unchanged.
+
+Spare cells. The grade has 40 spare sets placed before routing, each with a NAND2,
+NOR2, inverter, buffer, MUX2, AOI21 and a reset flop (``sg13g2_dfrbpq_1``) on one tie
+cell, so a later change that needs a register can be made in metal. The flop's clock,
+data and reset are tied low; it is in no scan chain, and a register made from it stays
+outside scan (specification, Spare cells).
+
+Test. Scan shift, the 20 chains, their lengths and the scan pins are those of a new
+layout: take the chain table from ``test/scan_chains.txt`` of the grade's hand-off.
+``irq`` in shift follows its source flops as in release 1.2 (see Scan).
+
+Bench. The locked bench's ``irq_sources`` run plans its SPI frames in ``clk`` cycles
+for 8.695 ns and fails at 8.0 ns on its own schedule, with ``irq`` matching the model
+in every judged cycle (design review, 125 MHz grade, G14). The other eleven runs pass
+at 8.0 ns.
 
 Hand-off views
 --------------
