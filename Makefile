@@ -524,7 +524,7 @@ signoff-scripts-xpdr_125:
 	  CLOSURE_FLAGS="--sdc func=constraints/xpdr125_func.sdc --sdc mbist=constraints/xpdr125_mbist.sdc"
 	$(MAKE) scan-irq-case NETLIST=$(GRADE_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(GRADE_FLOW)/reports/scan_chains.txt \
 	  SIM_BUILD=build/testsims/grade
-	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing grade-timing-bar-case grade-front-115
+	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing grade-timing-bar-case grade-closure-case grade-front-115
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
 
 # Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
@@ -1061,3 +1061,19 @@ antenna-markers-case:
 	@echo "antenna-markers-case: the marker rejected as it must be"
 
 .PHONY: grade-antenna-strict antenna-markers-case
+
+# The closure report must reject a bound longer than the period inside clk on the
+# grade's layout, while the grade's 2 ns synchronizer bounds, which tighten, pass.
+grade-closure-case:
+	@mkdir -p build/reports
+	@if python3 scripts/closure_report.py --build $(GRADE_BUILD) --run "$(PNR_RUN)" --no-match '$(PNR_NO_MATCH)' \
+	    --out build/reports/closure_case_125 --modes func --corners slow \
+	    --clock-mode none --sdc func=tests/cases/same_clock_loose_bound.sdc > build/reports/closure_case_125.log 2>&1; then \
+	  echo "grade-closure-case: the loose bound passed"; exit 1; fi
+	@grep -q '^FAIL same-clock func slow' build/reports/closure_case_125.log && \
+	  test $$(tail -n +2 build/reports/closure_case_125/func_slow/violations.tsv | wc -l) -eq 1 && \
+	  grep -q 'link_select\[9\].*host_rdata\[10\].*	clk	data$$' build/reports/closure_case_125/func_slow/violations.tsv || \
+	  { echo "grade-closure-case: the run failed, but not on the loose bound alone"; exit 1; }
+	@echo "grade-closure-case: the loose bound rejected as it must be"
+
+.PHONY: grade-closure-case

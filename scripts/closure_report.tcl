@@ -547,7 +547,8 @@ proc object_kind {object} {
 
 # The from, through and to lists and the sides of one recorded exception.
 proc parse_exception {command arguments} {
-  set spec [dict create command $command sides {} from {} through {} to {} setup 0 hold 0 groups {}]
+  set spec [dict create command $command sides {} from {} through {} to {} setup 0 hold 0 groups {} \
+    value {} ignore_latency 0]
   set index 0
   while {$index < [llength $arguments]} {
     set word [lindex $arguments $index]
@@ -570,8 +571,9 @@ proc parse_exception {command arguments} {
           incr index
         }
       }
-      {^-(rise|fall|start|end|ignore_clock_latency|reset_path|asynchronous|logically_exclusive|physically_exclusive|allow_paths)$} {}
-      {^-?[0-9.]+$} {}
+      {^-ignore_clock_latency$} { dict set spec ignore_latency 1 }
+      {^-(rise|fall|start|end|reset_path|asynchronous|logically_exclusive|physically_exclusive|allow_paths)$} {}
+      {^-?[0-9.]+$} { dict set spec value $word }
       default {
         closure_fail "$command: argument not understood: $word"
       }
@@ -729,6 +731,8 @@ if {$do_exceptions} {
   puts $summary "exception\tfile\tline\tcommand\tcomment\tendpoints\tclasses"
   set violations [open $out/violations.tsv w]
   puts $violations "exception\tside\tstart\tend\tclock\tend_kind"
+  set tightened [open $out/tightened.tsv w]
+  puts $tightened "exception\tside\tstart\tend\tclock\tend_kind"
   set excepted [dict create]
   set failed 0
   foreach entry $exceptions {
@@ -820,14 +824,23 @@ if {$do_exceptions} {
             }
             set capture $clock
           }
+          # A bound below the clock's period, clock latency counted, only tightens the
+          # path: it relaxes nothing and is listed apart.
+          set tightens [expr {[dict get $spec command] eq "set_max_delay" && [dict get $spec value] ne ""
+            && ![dict get $spec ignore_latency] && [dict get $spec value] < [get_property $clock period]}]
           foreach path_end [find_timing_paths -path_delay $side {*}[filter_options $launch $through $capture] \
               -group_path_count $many -endpoint_path_count 1 -unique_paths_to_endpoint] {
             if {[$path_end is_unconstrained] || [path_class $path_end] ne "same_clock_data"} {
               continue
             }
             set fields [path_fields $path_end $side]
-            puts $violations [join [list $id $side [lindex $fields 0] [lindex $fields 1] [get_name $clock] \
+            set line [join [list $id $side [lindex $fields 0] [lindex $fields 1] [get_name $clock] \
               [end_kind $path_end]] "\t"]
+            if {$tightens} {
+              puts $tightened $line
+              continue
+            }
+            puts $violations $line
             if {$functional} {
               set failed 1
             }
@@ -837,6 +850,7 @@ if {$do_exceptions} {
     }
   }
   close $violations
+  close $tightened
   close $summary
   close $endpoints_table
 
