@@ -17,12 +17,22 @@ foreach iterm [[[$block findBTerm irq] getNet] getITerms] {
 }
 set tie_net ""
 foreach inst [$block getInsts] {
+  # The spare sets' tie nets are held from change, so any other tie net serves.
   if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
-    set tie_net [[$inst findITerm L_LO] getNet]
-    break
+    set net [[$inst findITerm L_LO] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      set tie_net $net
+      break
+    }
   }
 }
-if {$pad eq "" || $tie_net eq "" || $tie_net eq "NULL"} {
+# With every tie net held, a tie cell of the case's own drives it.
+if {$tie_net eq ""} {
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] irq_case_tie]
+  set tie_net [odb::dbNet_create $block irq_case_low]
+  [$tie findITerm L_LO] connect $tie_net
+}
+if {$pad eq "" || $tie_net eq "NULL"} {
   puts "tie irq: no irq pad or no tie cell in $::env(IRQ_LAYOUT)"
   exit 1
 }
