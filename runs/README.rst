@@ -9,7 +9,8 @@ and that of release 1.2 release 1.1's with the patch of ECO 2 (run record "ECO 2
 ``signoff.csv`` is generated: the sign-off command wrote its ``xpdr`` rows with
 ``--record`` in run F (``make signoff SIGNOFF_FLAGS=--record``, run record "Closure") and
 again, unchanged, in run G, which also wrote the ``xpdr_eco1`` rows (run record "ECO 1"),
-and in run H, which also wrote the ``xpdr_eco2`` rows (run record "ECO 2").
+and in run H, which also wrote the ``xpdr_eco2`` rows (run record "ECO 2"), and in run J,
+which wrote the ``xpdr_125`` rows (run record "125 MHz grade").
 Its check ``record`` holds later runs to it.
 
 One row per run that reached a stage and decided something. Slacks are at the slow
@@ -271,4 +272,55 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - 
      - 0 / 0 / 0
      - 55,616 / 55,890 / 56,005 synthesized
+     - die 6.53 mm2
+   * - release run on run H's build, ECO 2 (`012 <012_eco2.rst>`_)
+     - e10c36c's build, checkout at dbd4c71
+     - release, SIGNOFF FAIL on electrical
+     - +0.585
+     - 0
+     - +0.070
+     - 
+     - main and density decks, 0
+     - 56,005 synthesized
+     - die 6.53 mm2
+   * - 125 MHz grade, trials A to E and D3 (`013 <013_grade125.rst>`_)
+     - bdb3153 to 8d89a8f, in the project's build
+     - layout at 8.0 ns and the sign-off's timing groups
+     - -0.095 to +0.148
+     - 
+     - -0.007 to +0.139
+     - 
+     - router, 0
+     - 
+     - die 6.53 mm2
+   * - sign-off run I, clean checkout, 125 MHz grade (`013 <013_grade125.rst>`_)
+     - 72e39b0
+     - stopped after 25 checks: slack passed, electrical failed on a held net's slew
+     - +0.094
+     - 0
+     - +0.135
+     - 
+     - 
+     - 56,546 synthesized
+     - die 6.53 mm2
+   * - sign-off run J, clean checkout, 125 MHz grade (`013 <013_grade125.rst>`_)
+     - 8d89a8f (scripts from dcd58b8 and a126a2e)
+     - whole sign-off, SIGNOFF OPEN on bench, coverage, mutants, gatesim (the locked
+       bench's fault at 8.0 ns) and electrical
+     - +0.096
+     - 0
+     - +0.135
+     - 
+     - 0
+     - 56,546 synthesized
+     - die 6.53 mm2
+   * - release run on run J's build, 125 MHz grade (`013 <013_grade125.rst>`_)
+     - 8d89a8f
+     - release, SIGNOFF FAIL on bench, coverage, mutants, gatesim, electrical, record
+     - +0.096
+     - 0
+     - +0.135
+     - 
+     - main and density decks, 0
+     - 56,546 synthesized
      - die 6.53 mm2
