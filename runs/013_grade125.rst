@@ -232,7 +232,11 @@ Project scripts on run J's build
 
 After the sign-off run, ``make signoff`` stopped in the closure report (see What failed).
 With the check mended, its remaining steps ran on run J's build from commit dcd58b8
-(``make signoff-scripts-xpdr_125``, then the checksums and the cases):
+(``make signoff-scripts-xpdr_125``, then the checksums and the cases). There the irq
+arrival bad case stopped too: it ties ``irq``'s pad to the first tie net it finds, and
+on the grade every tie net is held (the spare sets' and synthesis's). It now ties the
+pad to a tie cell of its own (commit a126a2e), and it and the steps after it ran from
+that commit:
 
 .. list-table::
    :header-rows: 1
@@ -629,8 +633,10 @@ What failed or went unchecked
   mended at commit dcd58b8 (a bound below the period inside one clock is listed as
   tightening; a 9 ns bound inside ``clk`` is still rejected) and the rest of the
   target's steps then ran on run J's build from that commit, by hand: the grade's
-  scripts, the three releases' checksums and the cases. So they ran on the same build,
-  but not inside the same ``make signoff``.
+  scripts, the three releases' checksums and the cases. The irq arrival bad case then
+  stopped on the grade's held tie nets and was mended at commit a126a2e. So every
+  script passed on the same build, but not inside the same ``make signoff``; a whole
+  run on one commit with every script in it is still to be made.
 * The grade's release run ended SIGNOFF FAIL on ``bench``, ``coverage``, ``mutants``,
   ``gatesim``, ``electrical`` and ``record``; ``record`` failed only because the
   checkout had no ``xpdr_125`` row in ``runs/signoff.csv`` until run J wrote it.
