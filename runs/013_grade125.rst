@@ -279,7 +279,7 @@ that commit:
    * - ``make handoff HANDOFF_LEVEL=grade``
      - ``handoff: 35 files in build/handoff``, constraints with ``clk`` at 8.0 ns
 
-``make grade-check-floorplan``, run by hand during run J at the default 4 threads,
+``make grade-check-floorplan``, run as a separate command during run J at the default 4 threads,
 reran the grade's floorplan and placement in that build; before the scripts they were
 built again at 6 threads, and the placed database equals the one that run J's tree stage
 read (same MD5), so the final layout stayed run J's.
@@ -461,7 +461,7 @@ Antennas into the SRAMs
 -----------------------
 
 The stricter copy of the kit's antenna deck (a diode counts only on the layers that
-already join it), as ``make grade-antenna-strict`` makes it, ran by hand on run J's GDS
+already join it), as ``make grade-antenna-strict`` makes it, ran as a separate command on run J's GDS
 at 3 threads in 59 minutes: ``antenna markers: 0 in 31 rule categories``. The
 sign-off's own ``antenna`` check passed as well.
 
@@ -626,13 +626,13 @@ What failed or went unchecked
   release run fails on the same checks.
 * Mutants and coverage of the grade's RTL come from ``make grade-front-115`` at 8.695 ns,
   not from the grade's own configuration. No drawn mutant fell in the changed read
-  logic; five mutants written by hand on it, run once through the bench at 8.695 ns
+  logic; five mutants written for it, run once through the bench at 8.695 ns
   outside the project's targets, were all caught.
 * Run J's ``make signoff`` stopped after its sign-off run, in the closure report, which
   failed the grade's 2 ns synchronizer bounds as same-clock exceptions. The check was
   mended at commit dcd58b8 (a bound below the period inside one clock is listed as
   tightening; a 9 ns bound inside ``clk`` is still rejected) and the rest of the
-  target's steps then ran on run J's build from that commit, by hand: the grade's
+  target's steps then ran on run J's build from that commit, as separate commands: the grade's
   scripts, the three releases' checksums and the cases. The irq arrival bad case then
   stopped on the grade's held tie nets and was mended at commit a126a2e. So every
   script passed on the same build, but not inside the same ``make signoff``; a whole
@@ -646,7 +646,7 @@ What failed or went unchecked
   ``::held_port_trees``.
 * The read-mux change was not needed for closure at the final settings (trial E met
   timing without it); it is kept for the margin it gives that path.
-* The stricter antenna deck ran by hand with the recipe of ``make grade-antenna-strict``
+* The stricter antenna deck ran as a separate command with the recipe of ``make grade-antenna-strict``
   (commit 5e55212) on run J's GDS, outside ``make signoff``; the marker count's bad
   case is a written report, not a faulty layout.
 * Four-configuration ``make signoff`` under the scheduler has not been run; its time
