@@ -1,0 +1,399 @@
+Release history
+===============
+
+Releases 1.0 to 1.2 share one layout with ``clk`` at 115 MHz (8.695 ns). Release 1.0 was
+laid out from the RTL frozen at commit 43e41e4, and releases 1.1 and 1.2 are ECOs on its
+database. Release 2.0 is the 125 MHz grade, the same function laid out anew at 8.0 ns.
+No release is signed off, because the ``signoff`` command counts only SIGNOFF PASS and
+every configuration has at least the ``spi_miso`` item open.
+
+The reports behind each figure are in the run records, which are listed in
+``runs/README.rst``.
+
+The ``spi_miso`` load
+---------------------
+
+Every configuration is open on the ``spi_miso`` pad load. The sign-off judges that pin
+at 10.25 pF, the board's 10 pF plus the three-state pad's listed 0.25 pF, against
+tables that end at 10 pF. The kit's tables already hold the pad's own capacitance, so
+the pin is counted twice. Each configuration has a pending row for it whose reason
+starts with ``tool:``, and the project's ``make pad-load`` stands in (10.00 pF at every
+corner, 69 of 69 pad corners pass). In all nine capacitance items of each configuration
+it is the only pin over its limit. No pad of the kit that can release its pin has tables
+beyond 10 pF (run record "Closure").
+
+A release lets no row stay open, so every release run so far has ended SIGNOFF FAIL on
+this item.
+
+Release 2.0, the 125 MHz grade
+------------------------------
+
+Release 2.0 is the 125 MHz grade (run record "125 MHz grade"). It keeps release 1.2's
+function, die, pad ring, pad order, bond pads, seal ring and modes, and is laid out anew
+from synthesis with ``clk`` and MBIST at 8.0 ns. The sample, DAC and SPI clocks, scan
+shift, the board budgets and every pin-level cycle count are those of the 115 MHz parts.
+
+* Its sources are release 1.2's with one RTL change (``grade/rtl.patch``). A select flop
+  for each word the host can read is loaded from the held SPI address, which takes the
+  address decode out of the read mux that held release 1.2's worst setup path.
+* The flow times and repairs the slow and fast corners, each on its own extraction,
+  after routing. It repairs setup to a 0.1 ns margin, stops before routing unless the
+  slow corner is within 5% of the period, and places 40 spare sets with a flip-flop each
+  before routing.
+* The grade's constraints bound clock-to-clock crossings to 6 ns and the path between a
+  synchronizer's stages to 2 ns (design review, 125 MHz grade).
+
+Sign-off run J was ``make signoff SIGNOFF_CONFIGS=xpdr_125`` on a clean checkout of
+commit 8d89a8f beside the project's own, and it also rebuilt releases 1.0 to 1.2 with
+their checksums. It ended::
+
+    SIGNOFF OPEN xpdr_125 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim,
+                 electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Timing met in every mode and corner at 8.0 ns, and DRC, LVS, drop, power and the other
+checks passed. ``electrical`` is open on the ``spi_miso`` ``tool:`` row. ``bench`` and
+``gatesim`` are open because the locked bench's ``irq_sources`` run plans its SPI frames
+in ``clk`` cycles for 8.695 ns and fails on its own schedule at 8.0 ns. ``mutants`` and
+``coverage`` are open because they can't run while that run fails. The project may not
+mend the locked bench, so each of the four has a pending row with that cause (design
+review, 125 MHz grade, G14). ``make grade-front-115`` runs mutants and coverage on the
+grade's RTL at 8.695 ns instead.
+
+The grade's release run on run J's build ended SIGNOFF FAIL on those checks and on
+``record``. Run J's ``make signoff`` stopped after the sign-off run, in the closure
+report, whose same-clock check took the grade's tightening synchronizer bounds for
+relaxations. The check was mended at commit dcd58b8 and the irq arrival bad case at
+commit a126a2e. The rest of the target's steps then passed on run J's build from those
+commits, but outside the same ``make signoff`` (run record "125 MHz grade").
+
+Results of run J, with release 1.2's run H in parentheses:
+
+* Setup +0.096 ns and hold +0.135 ns over every mode and corner at 8.0 ns (+0.585 and
+  +0.070 ns at 8.695 ns). The timing bar held at placement (+0.355 ns) and after the
+  tree (+0.295 ns).
+* Power on the virus workload 37.34 mW (34.88 mW). Drop at 1.25 times that load is
+  0.309% on VDD and 0.339% on VSS, and 0.339% at the worst clock cell (0.290%, 0.250%
+  and 0.290%).
+* DRC with the extra rules and density, LVS 25 of 25 and antennas passed. The stricter
+  antenna deck for nets into the SRAMs gave no marker in 31 rule categories.
+* 56,546 cells synthesized, 53.30% starting utilization on release 1.2's core and a wire
+  length of 5,223,000 um, with 40 spare sets of a flip-flop each.
+* The locked bench's cycle counts at 8.0 ns are 256 cycles a link for scoring, 26 for
+  the loop latency and 48,307 for the workload (under 50,000).
+
+Releases 1.0, 1.1 and 1.2 stay as they were. Run J rebuilt each from the same checkout
+with the checksums of commits 7bb8edf, a32820b and e10c36c (``make eco1-checksums``,
+``eco2-checksums`` and ``release12-checksums``). ``make handoff HANDOFF_LEVEL=grade``
+gathers the grade's views, with timing models at 125 MHz.
+
+The picture ``doc/img/layout_final_125.png`` is the grade's routed, filled and sealed
+chip from run J at commit 8d89a8f (``make picture-grade``). Its floorplan, macros and
+pad ring are release 1.2's, and its cells and wires are its own.
+
+Open in release 2.0:
+
+* the ``spi_miso`` ``tool:`` row
+* the locked bench's ``irq_sources`` fault at 8.0 ns, with the four checks it holds
+  open (``bench``, ``gatesim``, ``mutants`` and ``coverage``), and so a failed release
+  run
+* the rtl check's compare points that rest on random cycles, and three surviving
+  mutants as in release 1.2 (Known weaknesses)
+
+Release 1.2
+-----------
+
+Release 1.2 is ECO 2 on release 1.1 (run record "ECO 2"), judged by sign-off run H at
+commit e10c36c. It changes the metal layers alone.
+
+* ``irq`` is high while ``STATUS.results_ready`` or any ``ERRORS`` bit is set, and low
+  when all are clear (specification, Interrupt). It can pulse low for up to about a
+  nanosecond (1.02 ns between the sources' arrivals at the slow corner) when one source
+  clears in the cycle in which another sets. The host therefore treats it as a level
+  and reads ``STATUS`` and ``ERRORS`` again after each clearing write (integration
+  notes, Release 1.2).
+* The OR is six spare gates of sets 34 and 35, wired on Metal1 to Metal4 and Via1 to
+  Via3. No cell was added, removed, resized or moved and no fill cell changed. The masks
+  of Metal5, TopMetal1, TopMetal2 and their vias are release 1.1's (``frozen``: 13 of 13
+  items, 0 cells added, removed, resized or moved, 15 nets rerouted).
+* A change that needs a register can't be made in metal alone in this chip, because
+  the spare sets hold no flip-flop.
+
+The ECO is a patch of the RTL, model and bench in ``eco/eco2`` on top of ECO 1's, and a
+stage on release 1.1's final database (``eco/eco2/eco.tcl``, with the splice in
+``scripts/eco_splice.py``). Its configuration ``signoff/xpdr_eco2.toml`` is frozen
+against release 1.1's layout. Releases 1.0 and 1.1 stay buildable. ``make`` still
+rebuilds release 1.0's routed DEF, final DEF and GDS as at commit 7bb8edf, and release
+1.1's final DEF and GDS as at commit a32820b (``make eco1-checksums`` and
+``eco2-checksums``). ``make handoff`` gathers release 1.2's views,
+``HANDOFF_LEVEL=eco1`` release 1.1's and ``HANDOFF_LEVEL=release10`` release 1.0's.
+
+Sign-off run H was a whole ``make signoff`` from a clean checkout of commit e10c36c
+beside the project's own, so the lock was compared in the same run. It rebuilt release
+1.0, ECO 1 on top of it and ECO 2 on top of that, and judged the three configurations
+side by side. It ended::
+
+    SIGNOFF OPEN xpdr (not signed off): 28 passed; open: electrical;
+                 not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN xpdr_eco1 (not signed off): 29 passed; open: electrical;
+                 not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN xpdr_eco2 (not signed off): 29 passed; open: electrical;
+                 not applicable: rebuilt, levels, faults, record
+
+All three are open on the ``spi_miso`` load alone, and ``frozen`` passes for both ECOs.
+
+The project's own scripts passed on all three layouts in run H. They cover scan shift
+through every chain, no control output unknown after reset, the IR report, the closure
+report, the equivalence of each ECO's netlist with its patched RTL, the checksums of
+releases 1.0 and 1.1 and every bad case of the target at that commit. The equivalence
+bad case of ECO 2 (``make eco2-equiv-case``) came later and ran on a build equal to
+run H's. The three runs side by side needed more memory than the machine's 47 GB at
+their DRC peak, so 24 GB and then 32 GB of swap were added during the run, and up to
+16.5 GB of it was used (run record "ECO 2").
+
+The release run of ECO 2's configuration (``signoff run signoff/xpdr_eco2.toml
+--release``) on run H's build ended ``SIGNOFF FAIL xpdr_eco2 (not signed off): 30
+passed; failed: electrical`` on the ``spi_miso`` capacitance item alone, in 1 hour 2
+minutes (run record "ECO 2", Release run).
+
+The picture ``doc/img/layout_final.png`` is release 1.2's routed, filled and sealed chip
+from run H, which ``make signoff`` built from a clean checkout of commit e10c36c
+(``make picture-eco2``). It shows the cells alone, and ECO 2 changed wires alone, so it
+is the same image as release 1.1's.
+
+Open in release 1.2: the ``spi_miso`` load item, which fails its release run, the rtl
+check's compare points that rest on random cycles, three surviving mutants, and the
+cases that the bench does not judge (Known weaknesses).
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on release 1.0 (run record "ECO 1"), judged by sign-off run G at
+commit a32820b.
+
+* An epoch sample that arrives during a pass or during MBIST is no longer latched by
+  the links or the return, so a pass finishes on its own epoch's phases and an armed
+  realignment waits (specification, Results). Release 1.0 latches it.
+* The two thinnest hold paths got a delay cell each. The results SRAM's ``A_DIN[62]``
+  went from +0.012 to +0.092 ns, and ``adc_q[8]`` into its chain's first scan-data pin
+  in shift from +0.013 to +0.098 ns (fast corner). The chip's worst hold is now
+  +0.070 ns.
+* Forty spare-cell sets were added for later metal-only changes (specification, Spare
+  cells).
+
+The ECO is a patch of the RTL, model and bench in ``eco/eco1``, which make applies to a
+copy, and a script on release 1.0's final database (``eco/eco1/eco.tcl``). Its
+configuration ``signoff/xpdr_eco1.toml`` is frozen against release 1.0's layout. No
+cell of release 1.0 moved, 289 cells were added and 182 nets rerouted. Release 1.0
+stays buildable. ``make finish`` still rebuilds its routed DEF, final DEF and GDS
+exactly as at commit 7bb8edf (``make eco1-checksums``), ``make handoff
+HANDOFF_LEVEL=release10`` gathers its views, and ``make handoff HANDOFF_LEVEL=eco1``
+gathers release 1.1's.
+
+Run G ended SIGNOFF OPEN on ``electrical`` for release 1.0 and ECO 1 alike. Release
+1.1's release run on run G's build ended SIGNOFF FAIL on the ``spi_miso`` item, as
+release 1.2's did later (run record "Release 1.1 run"). The picture
+``doc/img/layout_final_release11.png`` is release 1.1's chip from run G.
+
+Open in release 1.1: the ``spi_miso`` load item, the rtl check's 348 compare points that
+rest on random cycles, and three surviving mutants (Known weaknesses).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 7bb8edf. Its RTL is frozen at commit 43e41e4, with the core fixed
+at 1833.60 x 1833.30 um and the die at 2553.60 x 2559.06 um (53.02% starting
+utilization, run record "RTL freeze"). The locked limits hold that die area as a
+ceiling, and the goals check passes in every configuration.
+
+Release 1.0 was judged by sign-off run F (SIGNOFF OPEN) and by one ``signoff run
+--release`` on the same build (SIGNOFF FAIL, run record "Release 1.0 run"). The release
+run fails on the ``spi_miso`` capacitance row alone. Run G rebuilt release 1.0 from a
+later checkout with the same routed DEF, final DEF and GDS, and its configuration gave
+run F's figures again. The picture ``doc/img/layout_final_release10.png`` is release
+1.0's chip from run F.
+
+Closed in release 1.0:
+
+* timing in every mode and corner (setup +0.589 ns, hold +0.012 ns) and the clocks
+* DRC and density, LVS, and antennas, also under the stricter deck for nets into the
+  SRAMs (worst ratio 199.3 of 200)
+* static IR drop under the virus load (0.232% on VDD measured, 0.290% at 1.25 times the
+  load) and power (34.88 mW)
+* the register and equivalence checks, the bench with MBIST shown to catch planted
+  faults, gate-level simulation, coverage and mutants
+* the outline goal and the hand-off views (``make handoff``, integration notes)
+
+Open in release 1.0: the ``spi_miso`` load item, two hold paths at +0.012 and
++0.013 ns, the rtl check's 347 compare points that rest on random cycles, and three
+surviving mutants (Known weaknesses).
+
+Building and checking
+---------------------
+
+``make ci`` is the test command that CI runs. It checks the generated tables and runs
+the sign-off command on the lock, the design and the bench with its mutants. It runs the
+flow through placement with its floorplan and scan checks and their bad cases, proves
+the placed netlist equal to the RTL, runs the early sign-off checks on the placed design,
+and checks the board load on every output pad against its tables (``make pad-load``)
+with its bad cases. The ECOs and the grade are covered as follows.
+
+* ECO 1: it checks the lock (``make eco1-lock``) and shows ECO 1's bench failing on
+  release 1.0's RTL (``make eco1-bench-case``).
+* ECO 2: it applies the four patches to a copy, runs the sign-off command on its lock,
+  design and bench (``make eco2-ci``), and shows ECO 2's bench failing on release 1.1's
+  RTL (``make eco2-bench-case``). ECO 2's bench holds ECO 1's change as well, so ECO 1's
+  mutants and coverage were left to the whole sign-off.
+* 125 MHz grade: it applies the grade's patches to a copy and runs the sign-off command
+  on its lock, design and the locked bench at 8.0 ns (``make grade-ci``). This ends open
+  on the bench's ``irq_sources`` fault, which is on the pending list.
+* It shows the sign-off scheduler rejecting failed runs (``make
+  signoff-schedule-case``).
+
+From a clean checkout with an empty HOME, CI took 15 minutes at commit a126a2e (17 at
+72e39b0).
+
+``make signoff`` builds the layout of each configuration in ``SIGNOFF_CONFIGS``. These
+are release 1.0 to its GDS and hand-off views, ECO 1 on top of it, ECO 2 on top of that,
+and the 125 MHz grade (``make eco1-finish``, ``eco2-finish`` and ``grade-finish``, with
+their views and synthesis). ``scripts/signoff_schedule.py`` then starts one sign-off
+run for each on five cores, at most two at a time. The next run starts once every
+running run has begun its DRC and the memory available holds the 21 GB that one run
+needs at its peak (three runs side by side needed about 64 GB in run H). The target
+fails unless every run ends in SIGNOFF PASS or SIGNOFF OPEN.
+
+The project's own scripts then run on each layout with their bad cases:
+
+* scan shift and reset unknowns on the final netlist
+* the IR report from the run's drop files
+* the closure report (``make closure``), with the worst paths per mode, what each
+  exception covers and the clock arrivals
+* the equivalence of each ECO's netlist with its patched RTL (``make eco1-equiv`` and
+  ``eco2-equiv``)
+* the checksums of release 1.0 against commit 7bb8edf, of release 1.1 against commit
+  a32820b and of release 1.2 against commit e10c36c (``make eco1-checksums``,
+  ``eco2-checksums`` and ``release12-checksums``)
+* the splice's bad case (``make eco2-splice-case``) and the pad loads
+
+``make signoff`` runs outside CI. Run H, with the three configurations side by side,
+took 2 hours 44 minutes from a clean checkout, most of it in DRC. The four runs under
+the schedule are estimated at about 3 hours 35 minutes and have not been run yet.
+``SIGNOFF_FLAGS=--record`` writes the figures to ``runs/signoff.csv``.
+
+``make handoff`` then gathers every hand-off view of release 1.2, with a manifest, in
+``build/handoff``. ``HANDOFF_LEVEL=eco1`` gathers those of release 1.1,
+``HANDOFF_LEVEL=release10`` those of release 1.0 and ``HANDOFF_LEVEL=grade`` those of
+the grade (integration notes, Hand-off views).
+
+Other targets:
+
+* ``make place``, ``finish``, ``eco1``, ``eco2``, ``views``, ``scan-sim``, ``xcheck``
+  and ``ir-report``
+* ``make picture`` (the placed chip, coloured by unit), ``picture-final``,
+  ``picture-eco1`` and ``picture-eco2``
+* for the 125 MHz grade, ``make grade-<stage>`` (``synth`` to ``finish``, and
+  ``views``), ``grade-equiv``, ``grade-front-115``, ``grade-corner-timing``,
+  ``grade-irq-arrivals``, ``grade-antenna-strict`` and ``picture-grade``
+
+Layout runs are pinned to a thread count (``NUM_THREADS``, 4 by default), at which they
+repeat exactly. The grade's layout came out the same at 6 and 8 threads.
+
+Known weaknesses
+----------------
+
+Reference model and bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The reference model works per sample. It takes a link reset or disable on the sample
+  after a dump as one inside the loop update, which drops that dump for the link and the
+  return (specification, Loop unit), and a later one as one after the update. A reset
+  in the rest of the 64 samples after a dump depends on the cycle and is not modelled,
+  so the bench keeps its other resets clear of them. The run ``resets`` resets link 1
+  and then the return link inside their loop updates and compares the DAC samples and
+  results with the model.
+* The specification gives the two samples that a PPS epoch can mark. After a
+  realignment armed for a PPS epoch with two candidates, the bench runs the model for
+  both and keeps the one whose DAC samples match the chip. It requires the result words
+  to come from the same one, so DAC samples are compared to the end of every run. The
+  simulator never takes an edge late, so in simulation the chip has only been seen on
+  the first candidate. The bench does not allow for a FIFO write taken one rise late,
+  which can move both candidates one sample earlier.
+* The specification does not give the sample on which a ``CTRL`` write lands. At a
+  sample-path reset the bench therefore keeps the model's last 16 return states and
+  picks the one that the chip's DAC samples follow.
+* The bench's ``irq_sources`` run (release 1.2) judges ``irq`` every cycle only in its
+  internal-epoch sections, not in the PPS sections, and the two FIFO error bits only
+  within 40 cycles. ``adc_overflow`` can't be set alone from the pins, because the DAC
+  FIFO runs dry first, so the run sets both and clears ``dac_underflow`` (design review,
+  ECO 2). A link reset that lands after an epoch but before that link's turn in the
+  pass is neither modelled nor tested.
+* ``irq_sources`` replaced ``epoch_hold`` in the bench's list, which the sign-off holds
+  to twelve runs, and it runs its sequence itself. The twelve runs now take 43 to 48 s
+  together, over the 40 s after which the sign-off notes that gatesim and mutants slow
+  down.
+* Simulation has no delays, so no test shows the low pulse that ``irq`` can give when
+  one source clears as another sets (release 1.2). ``make irq-arrivals`` bounds it from
+  both ends. On release 1.2's layout the six sources arrive 5.662 to 6.681 ns after
+  their clock at the slow corner and 2.134 to 2.780 ns at the fast corner, so a pulse
+  lasts at most 1.02 ns (run record "ECO 2"). In scan shift ``irq`` follows its source
+  flops, and ``make scan-sim`` checks it after every shift pulse against the OR of the
+  bits they hold. A source cut off from ``irq`` altogether is left to the equivalence
+  proof.
+
+Mutants and proofs
+~~~~~~~~~~~~~~~~~~
+
+* Three mutants survive, and no register setting or longer run reaches what the first
+  two remove.
+
+  - The loop unit's age counter is read only at a rate write, which follows that link's
+    own dump strobe (age 1) by at most about 160 cycles. Neither its hold at zero before
+    the first dump nor its saturation at 255 reaches ``LOOP_LATENCY``.
+  - The pass timer moves only inside a pass, from 1 at the acceptance to its stop at 48
+    long before the pass ends, and the measurement reset clears both. The pass flag in
+    the capture condition of the phase difference is therefore redundant.
+  - The scan-tail tie cells at the DAC mux show only in test mode, where a netlist shows
+    its chain tails instead. Only a scan shift makes the two agree, and driving
+    ``scan_en`` from the bench makes every netlist run about ten times slower in the
+    simulator. The muxes are therefore checked on the routed netlist by ``make
+    scan-sim`` alone.
+
+* The rtl check is not a full proof. 348 of 32,502 compare points, in the links' carrier
+  mixers, rest on 20,000 random cycles (run H: 347 in release 1.2, 348 in run G for
+  release 1.1, 347 in release 1.0).
+* The equivalence tool proves ECO 1's netlist equal to the patched RTL, but gave no
+  answer against release 1.0's RTL, so that proof has no bad case of its own. The
+  bench's failure on release 1.0's RTL shows the change instead.
+
+Layout and timing
+~~~~~~~~~~~~~~~~~
+
+* The ``clk`` trunk is held where the flow places it, but the tree builder still puts a
+  root buffer of its own beside the first trunk buffer, one stage that does nothing
+  (run F). The branches from the core's centre are the tree builder's own.
+* In release 1.0, two hold paths sit near zero at the fast corner (+0.012 and
+  +0.013 ns, run F). Release 1.1 gives each a delay cell.
+* In releases 1.0 to 1.2 the flow's own timing after routing reads the router's
+  extraction, which is one nominal corner. Inside the core it therefore differs from the
+  sign-off's (+0.938 against +0.590 ns on release 1.1's worst setup path). The 125 MHz
+  grade's flow extracts each corner with the kit's via cuts and repairs on it. ``make
+  corner-timing`` agrees with the sign-off within 25 ps on release 1.2's layout except
+  for shift setup at the slow corner (-38 ps), where the flow's timer takes ECO 2's two
+  AOI21 inputs on one net as switching together. On the grade's layouts the flow still
+  read 20 to 45 ps on either side of the sign-off, so the grade repairs setup to a
+  0.1 ns margin (run record "125 MHz grade").
+* In the 125 MHz grade the flow's timer carries no slew on a net that case analysis
+  holds, while the sign-off judges it. The corner repair strengthens ``test_mode``'s
+  fan-out by name (run record "125 MHz grade", trial I), and another held port with a
+  long net would need adding to its list.
+
+Function and spares
+~~~~~~~~~~~~~~~~~~~
+
+* In release 1.0, an epoch sample that arrives during a pass replaces the latched
+  phases of the links not yet differenced (specification, Results), so the host must
+  keep epochs a pass apart. Release 1.1 holds such an epoch. It is then lost, and only
+  ``ERRORS.epoch_overrun`` reports it.
+* The spare cells are placed, tied and compared by LVS, but no test uses them. Where
+  rows were full, a spare cell stands up to 208 um from its set's point (232 um in the
+  125 MHz grade). The grade's spare flops are in no scan chain, so a register made from
+  one later is outside scan.
