@@ -1077,3 +1077,24 @@ grade-closure-case:
 	@echo "grade-closure-case: the loose bound rejected as it must be"
 
 .PHONY: grade-closure-case
+
+# The grade's RTL with LEAVE cut to one cycle, so the MBIST enable falls right after the
+# last March access. The bench's mbist run must stop on the enable assertion. The bench
+# runs whole, because the sign-off runs no single test.
+GRADE_BIST_CASE := $(GRADE_BUILD)/bist_enable_case
+GRADE_BIST_CASE_OUT := $(SIGNOFF_OUT)/grade_bist_enable_case
+GRADE_BIST_CASE_PATCH ?= tests/cases/bist_enable/short_leave.patch
+
+grade-bist-enable-case: tables
+	@python3 scripts/eco_source.py --out $(GRADE_BIST_CASE) $(GRADE_PATCHES) $(GRADE_BIST_CASE_PATCH)
+	@if signoff run $(GRADE_CONFIG) -D source=$(GRADE_BIST_CASE) --only bench -j 3 --out $(GRADE_BIST_CASE_OUT) \
+	    > $(GRADE_BUILD)/bist_enable_case.log 2>&1; then \
+	  echo "grade-bist-enable-case: the short LEAVE passed the bench"; exit 1; fi
+	@grep -q 'Assertion failed.*MBIST enable changed within two cycles of a macro access' \
+	    $(GRADE_BIST_CASE_OUT)/bench/run.test=mbist.log || \
+	  { tail -5 $(GRADE_BUILD)/bist_enable_case.log; \
+	    echo "grade-bist-enable-case: the bench failed, but not on the enable assertion in the mbist run"; exit 1; }
+	@grep -h 'MBIST enable changed' $(GRADE_BIST_CASE_OUT)/bench/run.test=mbist.log | head -3
+	@echo "grade-bist-enable-case: the short LEAVE stopped on the enable assertion, as it must"
+
+.PHONY: grade-bist-enable-case
