@@ -202,7 +202,7 @@ early: place
 equiv: place
 	env TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" $(EQUIV_SCRIPT) $(BUILD)/equiv $(BUILD)/place.v $(BUILD)/synth/stages
 
-ci: front flow-ci equiv early pad-load pad-load-case eco1-lock eco1-bench-case eco2-ci eco2-bench-case grade-ci \
+ci: front flow-ci equiv early pad-load pad-load-case eco1-lock eco1-bench-case eco2-ci eco2-bench-case grade-ci grade-bench-case \
   signoff-schedule-case
 	@echo "ci: passed"
 
@@ -450,10 +450,22 @@ SIGNOFF_RESERVE_MB ?= 2000
 SIGNOFF_SCHEDULE = python3 scripts/signoff_schedule.py --command="$(SIGNOFF_RUN)" --jobs $(SIGNOFF_JOBS) \
   --flags="$(SIGNOFF_FLAGS)" --slots $(SIGNOFF_SLOTS) --peak-mb $(SIGNOFF_PEAK_MB) --reserve-mb $(SIGNOFF_RESERVE_MB)
 
+# With the grade in the list, the stricter antenna deck runs on its GDS beside the
+# sign-off runs, on ANTENNA_THREADS cores, and the target fails when it fails.
+SIGNOFF_ANTENNA = $(if $(filter xpdr_125,$(SIGNOFF_CONFIGS)),yes)
+
 signoff: signoff-schedule-case $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEEDS_$(config)))
 	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; antenna=; \
+	if [ -n "$(SIGNOFF_ANTENNA)" ]; then \
+	  $(MAKE) grade-antenna-strict antenna-markers-case > $(SIGNOFF_OUT)/antenna_strict.log 2>&1 & antenna=$$!; \
+	  echo "signoff: stricter antenna deck started, log in $(SIGNOFF_OUT)/antenna_strict.log"; fi; \
 	$(SIGNOFF_SCHEDULE) --record $(SIGNOFF_OUT)/schedule.tsv \
-	  $(foreach config,$(SIGNOFF_CONFIGS),signoff/$(config).toml=$(SIGNOFF_OUT_$(config)))
+	  $(foreach config,$(SIGNOFF_CONFIGS),signoff/$(config).toml=$(SIGNOFF_OUT_$(config))) || status=1; \
+	if [ -n "$$antenna" ]; then \
+	  if wait $$antenna; then grep -h '^antenna markers' $(SIGNOFF_OUT)/antenna_strict.log; \
+	  else tail -5 $(SIGNOFF_OUT)/antenna_strict.log; echo "signoff: the stricter antenna deck failed"; status=1; fi; fi; \
+	exit $$status
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) signoff-scripts-$$config || exit 1; done
 	$(MAKE) eco1-checksums eco1-checksums-case eco2-checksums eco2-checksums-case release12-checksums release12-checksums-case
 	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case
@@ -524,7 +536,8 @@ signoff-scripts-xpdr_125:
 	  CLOSURE_FLAGS="--sdc func=constraints/xpdr125_func.sdc --sdc mbist=constraints/xpdr125_mbist.sdc"
 	$(MAKE) scan-irq-case NETLIST=$(GRADE_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(GRADE_FLOW)/reports/scan_chains.txt \
 	  SIM_BUILD=build/testsims/grade
-	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing grade-timing-bar-case grade-closure-case grade-front-115
+	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing grade-timing-bar-case grade-closure-case
+	$(MAKE) grade-bench-115 grade-bench-83 grade-bench-case
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
 
 # Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
@@ -906,7 +919,7 @@ GRADE := grade
 GRADE_BUILD := build/grade
 GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_FLOW := $(GRADE_BUILD)/flow
-GRADE_PATCHES := $(ECO2_PATCHES) $(wildcard $(GRADE)/rtl.patch) $(GRADE)/design.patch
+GRADE_PATCHES := $(ECO2_PATCHES) $(GRADE)/bench.patch $(wildcard $(GRADE)/rtl.patch) $(GRADE)/design.patch
 GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 GRADE_CONFIG := signoff/xpdr_125.toml
 GRADE_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_125
@@ -987,6 +1000,59 @@ grade-front: grade-source tables
 
 .PHONY: grade-equiv grade-ci grade-front
 
+# THE GRADE'S BENCH SCHEDULE
+# grade/bench.patch places irq_sources' planned writes and its MBIST sample count from
+# +period_ns. At 8.695 ns on release 1.2's sources its irq_sources log must equal the
+# locked bench's, the simulator's closing lines aside. At 8.3 ns, where the locked run
+# had one error, the grade's sources must pass, and at 8.0 ns release 1.1's must fail.
+GRADE_BENCH := $(GRADE_BUILD)/bench
+GRADE_BENCH_LOG = $(1)/bench/run.test=irq_sources.log
+GRADE_BENCH_TRIM = grep -v '^- '
+
+.PHONY: grade-bench-115 grade-bench-83 grade-bench-case
+
+grade-bench-115: eco2-source tables
+	@rm -rf $(GRADE_BENCH)/src115 && mkdir -p $(GRADE_BENCH)
+	@python3 scripts/eco_source.py --out $(GRADE_BENCH)/src115 $(ECO2_PATCHES) $(GRADE)/bench.patch
+	signoff run $(ECO2_CONFIG) --only bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/grade_bench_locked115 \
+	  > $(GRADE_BENCH)/locked115.log 2>&1 || { tail -5 $(GRADE_BENCH)/locked115.log; exit 1; }
+	signoff run $(ECO2_CONFIG) -D source=$(GRADE_BENCH)/src115 --only bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/grade_bench115 > $(GRADE_BENCH)/patched115.log 2>&1 || { tail -5 $(GRADE_BENCH)/patched115.log; exit 1; }
+	@$(GRADE_BENCH_TRIM) $(call GRADE_BENCH_LOG,$(SIGNOFF_OUT)/grade_bench_locked115) > $(GRADE_BENCH)/irq_locked115.log
+	@$(GRADE_BENCH_TRIM) $(call GRADE_BENCH_LOG,$(SIGNOFF_OUT)/grade_bench115) > $(GRADE_BENCH)/irq_patched115.log
+	@test $$(grep -c '^irq case from cycle' $(GRADE_BENCH)/irq_locked115.log) -ge 40 || \
+	  { echo "grade-bench-115: the locked run's log has no irq cases"; exit 1; }
+	@diff $(GRADE_BENCH)/irq_locked115.log $(GRADE_BENCH)/irq_patched115.log > $(GRADE_BENCH)/irq115.diff || \
+	  { head -20 $(GRADE_BENCH)/irq115.diff; echo "grade-bench-115: the patched irq_sources log differs at 8.695 ns"; exit 1; }
+	@echo "grade-bench-115: irq_sources logs equal at 8.695 ns ($$(wc -l < $(GRADE_BENCH)/irq_patched115.log) lines)"
+
+grade-bench-83: grade-source tables
+	@rm -rf $(GRADE_BENCH)/src83 && mkdir -p $(GRADE_BENCH)
+	@cp -r $(GRADE_SRC) $(GRADE_BENCH)/src83
+	@python3 -c "import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	  clock = [c for c in design['clocks'] if c['port'] == 'clk'][0]; clock['period_ns'] = clock['target_ns'] = 8.3; \
+	  design['files'] = [f.replace('$(GRADE_SRC)/', '$(GRADE_BENCH)/src83/') for f in design['files']]; \
+	  design['bench']['files'] = [f.replace('$(GRADE_SRC)/', '$(GRADE_BENCH)/src83/') for f in design['bench']['files']]; \
+	  design['model'] = design['model'].replace('$(GRADE_SRC)/', '$(GRADE_BENCH)/src83/'); \
+	  open(path, 'w').write(json.dumps(design, indent=2) + '\n')" $(GRADE_BENCH)/src83/design.json
+	@! grep -q '$(GRADE_SRC)/' $(GRADE_BENCH)/src83/design.json || { echo "grade-bench-83: the copy names the grade's sources"; exit 1; }
+	signoff run $(GRADE_CONFIG) -D source=$(GRADE_BENCH)/src83 --only bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/grade_bench83 > $(GRADE_BENCH)/bench83.log 2>&1 || { tail -5 $(GRADE_BENCH)/bench83.log; exit 1; }
+	@grep -q '+period_ns=8.3' $(SIGNOFF_OUT)/grade_bench83/bench/run.test=irq_sources.log.cmd || \
+	  { echo "grade-bench-83: irq_sources did not run at 8.3 ns"; exit 1; }
+	@echo "grade-bench-83: the grade's bench passes at 8.3 ns"
+
+grade-bench-case: tables
+	@rm -rf $(GRADE_BENCH)/case11 && mkdir -p $(GRADE_BENCH)
+	@python3 scripts/eco_source.py --out $(GRADE_BENCH)/case11 $(ECO_PATCHES) $(ECO2)/bench.patch $(GRADE)/bench.patch $(GRADE)/design.patch
+	@if signoff run $(GRADE_CONFIG) -D source=$(GRADE_BENCH)/case11 --only bench -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/grade_bench_case > $(GRADE_BENCH)/case11.log 2>&1; then \
+	  echo "grade-bench-case: the grade's bench passed on release 1.1's RTL at 8.0 ns"; exit 1; fi
+	@grep -E 'FAIL|irq' $(GRADE_BENCH)/case11.log | head -20
+	@grep -q 'FAIL.*bench' $(GRADE_BENCH)/case11.log || \
+	  { echo "grade-bench-case: the run failed, but not in the bench"; exit 1; }
+	@echo "grade-bench-case: release 1.1's RTL fails the grade's bench at 8.0 ns, as it must"
+
 # The flow's corner timing of the grade's final layout against its sign-off run.
 grade-corner-timing:
 	$(MAKE) corner-timing CORNER_LAYOUT=$(GRADE_BUILD) CORNER_SIGNOFF=$(GRADE_SIGNOFF_OUT) \
@@ -1003,23 +1069,6 @@ picture-grade: grade-finish
 	  openroad -no_splash -exit flow/lib/picture.tcl
 
 .PHONY: picture-grade
-
-# With no mutant on, the locked bench's irq_sources run fails at 8.0 ns (design review,
-# 125 MHz grade, G14), so the sign-off can't draw mutants or measure coverage on the
-# grade's configuration. The grade's RTL is run instead at 8.695 ns, with release 1.2's
-# design.json, through release 1.2's configuration.
-GRADE115_SRC := $(GRADE_BUILD)/src115
-
-grade-source-115:
-	$(call stage,grade_source115,$(RTL_FILES) model/xpdr_model_pkg.sv $(wildcard tb/*.sv) design.json \
-	  $(ECO2_PATCHES) $(wildcard $(GRADE)/rtl.patch) scripts/eco_source.py,,$(GRADE115_SRC)/design.json, \
-	  python3 scripts/eco_source.py --out $(GRADE115_SRC) $(ECO2_PATCHES) $(wildcard $(GRADE)/rtl.patch))
-
-grade-front-115: grade-source-115 tables
-	signoff run $(ECO2_CONFIG) -D source=$(GRADE115_SRC) --only bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_OUT)/grade_front115
-
-.PHONY: grade-source-115 grade-front-115
 
 # The timing bar must stop the grade's placement stage when it is set above the slack.
 grade-timing-bar-case: grade-place

@@ -677,11 +677,17 @@ the ``clk`` rise that takes an SPI request and *P* the last cycle of a pass.
        start. The run passes at 8.695 ns, has one error at 8.3 ns and 11 errors at
        8.2, 8.1 and 8.0 ns. The pin matched the model in all 294,518 judged cycles.
      - high
-     - None here, because the bench is locked. The run needs its frames spaced in time
-       and its sample count taken from ``+period_ns``. Until then the grade's ``bench``
-       and ``gatesim`` groups fail on this run at 8.0 ns although the chip is right;
-       the sign-off's pending list carries them as a fault of the bench.
-     - Open. The other eleven runs pass at 8.0 ns.
+     - Fixed for the grade in ``grade/bench.patch``, which ``make grade-source`` applies
+       after ECO 2's bench patch. It changes the schedule of ``irq_sources`` alone. Each
+       write that follows another planned write lies at least 5,217 ns after it (600
+       cycles at 8.695 ns, 653 at 8.0 ns), and the MBIST check counts the samples of
+       5,000 cycles from ``+period_ns`` (1,740 at 8.695 ns, 1,601 at 8.0 ns). Every check
+       stays at its event.
+     - ``make grade-bench-115``: on release 1.2's sources at 8.695 ns the patched run's log
+       equals the locked run's. ``make grade-bench-83``: the grade's bench passes at
+       8.3 ns. ``make grade-bench-case`` (in CI): release 1.1's RTL fails it at 8.0 ns.
+       Sign-off ``bench``, ``gatesim``, ``mutants`` and ``coverage`` on the grade's own
+       configuration at 8.0 ns.
    * - G15
      - The ``workload`` figure counts core cycles over a run of nearly fixed length
        (386 us at 8.0 ns, 390 us at 8.695 ns), so it grows with the ``clk`` rate. It
