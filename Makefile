@@ -537,7 +537,7 @@ signoff-scripts-xpdr_125:
 	$(MAKE) scan-irq-case NETLIST=$(GRADE_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(GRADE_FLOW)/reports/scan_chains.txt \
 	  SIM_BUILD=build/testsims/grade
 	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing grade-timing-bar-case grade-closure-case
-	$(MAKE) grade-bench-115 grade-bench-83 grade-bench-case
+	$(MAKE) grade-bench-115 grade-bench-83 grade-bench-case grade-bist-enable-case
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
 
 # Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
@@ -1006,6 +1006,7 @@ grade-front: grade-source tables
 # locked bench's, the simulator's closing lines aside. At 8.3 ns, where the locked run
 # had one error, the grade's sources must pass, and at 8.0 ns release 1.1's must fail.
 GRADE_BENCH := $(GRADE_BUILD)/bench
+GRADE_BENCH_PATCH ?= $(GRADE)/bench.patch
 GRADE_BENCH_LOG = $(1)/bench/run.test=irq_sources.log
 GRADE_BENCH_TRIM = grep -v '^- '
 
@@ -1013,7 +1014,7 @@ GRADE_BENCH_TRIM = grep -v '^- '
 
 grade-bench-115: eco2-source tables
 	@rm -rf $(GRADE_BENCH)/src115 && mkdir -p $(GRADE_BENCH)
-	@python3 scripts/eco_source.py --out $(GRADE_BENCH)/src115 $(ECO2_PATCHES) $(GRADE)/bench.patch
+	@python3 scripts/eco_source.py --out $(GRADE_BENCH)/src115 $(ECO2_PATCHES) $(GRADE_BENCH_PATCH)
 	signoff run $(ECO2_CONFIG) --only bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/grade_bench_locked115 \
 	  > $(GRADE_BENCH)/locked115.log 2>&1 || { tail -5 $(GRADE_BENCH)/locked115.log; exit 1; }
 	signoff run $(ECO2_CONFIG) -D source=$(GRADE_BENCH)/src115 --only bench -j $(SIGNOFF_JOBS) \
