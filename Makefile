@@ -411,7 +411,8 @@ pad-load-case:
 # run for each, started by scripts/signoff_schedule.py as memory allows, then the project's
 # own scripts on each final netlist and on the drop files of each run, the checksums of
 # the three releases and the cases.
-SIGNOFF_CONFIGS ?= xpdr xpdr_eco1 xpdr_eco2 xpdr_125
+# The grade's run is the longest (107 minutes in run J), so it starts first.
+SIGNOFF_CONFIGS ?= xpdr_125 xpdr xpdr_eco1 xpdr_eco2
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
@@ -538,6 +539,7 @@ signoff-scripts-xpdr_125:
 	  SIM_BUILD=build/testsims/grade
 	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing grade-timing-bar-case grade-closure-case
 	$(MAKE) grade-bench-115 grade-bench-83 grade-bench-case grade-bist-enable-case
+	$(MAKE) grade-mbist-enable grade-mbist-enable-case grade-held-nets-case
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
 
 # Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
@@ -1084,6 +1086,23 @@ grade-timing-bar-case: grade-place
 
 .PHONY: grade-timing-bar-case
 
+# The repair of held nets must stop the stage when no mode holds a net, rather than
+# pass with nothing repaired.
+grade-held-nets-case: grade-cts
+	@rm -rf $(GRADE_BUILD)/held_nets_case && mkdir -p $(GRADE_BUILD)/held_nets_case
+	@grep -v '^set_case_analysis' constraints/xpdr125_func.sdc > $(GRADE_BUILD)/held_nets_case/no_case.sdc
+	@! cmp -s constraints/xpdr125_func.sdc $(GRADE_BUILD)/held_nets_case/no_case.sdc || \
+	  { echo "grade-held-nets-case: the constraints were not changed"; exit 1; }
+	@if env BUILD_DIR=$(CURDIR)/$(GRADE_BUILD)/held_nets_case FLOW_DESIGN=flow/xpdr125 CASE_DB=$(GRADE_FLOW)/cts.odb \
+	    CASE_SDC=$(GRADE_BUILD)/held_nets_case/no_case.sdc \
+	    $(PNR_RUN) tests/cases/held_nets.tcl > $(GRADE_BUILD)/held_nets_case/case.log 2>&1; then \
+	  echo "grade-held-nets-case: the repair without held nets passed"; exit 1; fi
+	@grep -q '^FLOW-FAIL: held nets: no mode sets case analysis' $(GRADE_BUILD)/held_nets_case/case.log || \
+	  { tail -5 $(GRADE_BUILD)/held_nets_case/case.log; echo "grade-held-nets-case: the run failed, but not on the held nets"; exit 1; }
+	@echo "grade-held-nets-case: the repair refused as it must"
+
+.PHONY: grade-held-nets-case
+
 # STRICTER ANTENNA DECK
 # The kit's antenna deck counts a diode that only a higher metal joins, so it passes
 # most faults on nets into the SRAMs, whose abstracts carry no antenna values. A copy
@@ -1113,7 +1132,8 @@ antenna-markers-case:
 .PHONY: grade-antenna-strict antenna-markers-case
 
 # The closure report must reject a bound longer than the period inside clk on the
-# grade's layout, while the grade's 2 ns synchronizer bounds, which tighten, pass.
+# grade's layout, while the grade's 2 ns synchronizer bounds, which tighten, and the
+# 16 ns bound on MBIST's enable, whose A_BIST_EN pins have no timing check, pass.
 grade-closure-case:
 	@mkdir -p build/reports
 	@if python3 scripts/closure_report.py --build $(GRADE_BUILD) --run "$(PNR_RUN)" --no-match '$(PNR_NO_MATCH)' \
@@ -1148,3 +1168,43 @@ grade-bist-enable-case: tables
 	@echo "grade-bist-enable-case: the short LEAVE stopped on the enable assertion, as it must"
 
 .PHONY: grade-bist-enable-case
+
+# MBIST ENABLE
+# The arrival of MBIST's enable at the six A_BIST_EN pins of the grade's finished layout,
+# with the sign-off's parasitics, at the slow and fast corners, against the bound of the
+# grade's constraints. MBIST_BUILD names the layout's flow folder and MBIST_SIGNOFF the
+# sign-off's folder for it.
+MBIST_BUILD ?= $(GRADE_FLOW)
+MBIST_SIGNOFF ?= $(GRADE_SIGNOFF_OUT)
+MBIST_OUT ?= build/reports/mbist_enable_125
+MBIST_CASE := build/mbist_enable_case
+# $(1) parasitics, $(2) corner, $(3) constraints, $(4) report and log without their suffix
+MBIST_RUN = env MBIST_LAYOUT=$(MBIST_BUILD)/final/$(DESIGN_TOP).odb MBIST_SPEF=$(1) MBIST_CORNER=$(2) \
+  MBIST_SDC=$(3) MBIST_REPORT=$(4).rpt $(PNR_RUN) scripts/mbist_enable.tcl > $(4).log 2>&1
+
+grade-mbist-enable:
+	@mkdir -p $(MBIST_OUT)
+	@$(call MBIST_RUN,$(MBIST_SIGNOFF)/parasitics/slow_1p08V_125C.spef,slow,constraints/xpdr125_mbist.sdc,$(MBIST_OUT)/enable_slow) || \
+	  { tail -3 $(MBIST_OUT)/enable_slow.log; exit 1; }
+	@$(call MBIST_RUN,$(MBIST_SIGNOFF)/parasitics/fast_1p32V_m40C.spef,fast,constraints/xpdr125_mbist.sdc,$(MBIST_OUT)/enable_fast) || \
+	  { tail -3 $(MBIST_OUT)/enable_fast.log; exit 1; }
+	@grep -h '^worst slack' $(MBIST_OUT)/enable_slow.rpt $(MBIST_OUT)/enable_fast.rpt
+	@echo "grade-mbist-enable: reports in $(MBIST_OUT)"
+
+# The report must refuse missing parasitics, and a bound of 2 ns, which the enable's
+# arrival breaks.
+grade-mbist-enable-case:
+	@rm -rf $(MBIST_CASE) && mkdir -p $(MBIST_CASE)
+	@if $(call MBIST_RUN,$(MBIST_CASE)/missing.spef,slow,constraints/xpdr125_mbist.sdc,$(MBIST_CASE)/missing_spef); then \
+	  echo "grade-mbist-enable-case: the missing parasitics passed"; exit 1; fi
+	@grep -q '^MBIST-FAIL: missing or empty: .*missing.spef' $(MBIST_CASE)/missing_spef.log || \
+	  { tail -3 $(MBIST_CASE)/missing_spef.log; echo "grade-mbist-enable-case: the run failed, but not on the parasitics"; exit 1; }
+	@sed 's/^set_max_delay 16.0 \(.*A_BIST_EN\)/set_max_delay 2.0 \1/' constraints/xpdr125_func.sdc > $(MBIST_CASE)/tight.sdc
+	@! cmp -s constraints/xpdr125_func.sdc $(MBIST_CASE)/tight.sdc || { echo "grade-mbist-enable-case: the bound was not changed"; exit 1; }
+	@if $(call MBIST_RUN,$(MBIST_SIGNOFF)/parasitics/slow_1p08V_125C.spef,slow,$(MBIST_CASE)/tight.sdc,$(MBIST_CASE)/tight); then \
+	  echo "grade-mbist-enable-case: the 2 ns bound passed"; exit 1; fi
+	@grep -q '^MBIST-FAIL: the enable misses its bound' $(MBIST_CASE)/tight.log || \
+	  { tail -3 $(MBIST_CASE)/tight.log; echo "grade-mbist-enable-case: the run failed, but not on the bound"; exit 1; }
+	@echo "grade-mbist-enable-case: both rejected as they must be"
+
+.PHONY: grade-mbist-enable grade-mbist-enable-case

@@ -86,6 +86,15 @@ set_max_delay 19.0 -ignore_clock_latency -from [get_ports {adc_i[*] adc_q[*]}] -
 # 125 MHz grade, G2).
 set_max_delay 2.0 -from [get_cells *.meta*]
 
+# MBIST ENABLE
+# A_BIST_EN has no timing arc in the SRAMs' Liberty, so the enable's net to the six
+# macros would go untimed. MBIST holds two idle cycles on each side of a change of the
+# enable (checked by the assertion on the MBIST enable in the grade's RTL patch), so the
+# net is bounded to two periods. The bound makes each A_BIST_EN pin an endpoint and
+# counts the flop's clock latency but not the macro's, which leaves it on the safe side
+# (design review, 125 MHz grade, G8).
+set_max_delay 16.0 -to [get_pins */A_BIST_EN]
+
 # BOARD DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]

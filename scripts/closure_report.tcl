@@ -652,6 +652,28 @@ proc comment_above {file line} {
   return [join $text " "]
 }
 
+# Pins of a list that no timing check ends at: no arc of their cell leads to them.
+proc unchecked_pins {objects} {
+  set found {}
+  foreach object $objects {
+    if {[object_kind $object] ne "Pin" || [get_property $object direction] ne "input"} {
+      continue
+    }
+    set name [get_full_name $object]
+    set checked 0
+    foreach edge [get_timing_edges -of_objects [get_property $object instance]] {
+      if {[get_full_name [get_property $edge to_pin]] eq $name} {
+        set checked 1
+        break
+      }
+    }
+    if {!$checked} {
+      lappend found $object
+    }
+  }
+  return $found
+}
+
 # Class of an excepted path; the order decides a path that fits two.
 proc path_class {path_end} {
   set kind [end_kind $path_end]
@@ -698,6 +720,33 @@ if {$do_exceptions} {
     lappend exceptions $entry
   }
 
+  # A pin without a timing check ends a path only through an exception, so the paths to
+  # such pins are found while the exceptions stand.
+  set many 10000000
+  set unchecked_pins [dict create]
+  set unchecked_paths [dict create]
+  foreach entry $exceptions {
+    if {![dict exists $entry spec]} {
+      continue
+    }
+    set spec [dict get $entry spec]
+    set unchecked [unchecked_pins [dict get $spec to]]
+    if {![llength $unchecked]} {
+      continue
+    }
+    set id [dict get $entry id]
+    dict set unchecked_pins $id $unchecked
+    dict set unchecked_paths $id {}
+    foreach side [dict get $spec sides] {
+      foreach path_end [find_timing_paths -path_delay $side \
+          {*}[filter_options [dict get $spec from] [dict get $spec through] $unchecked] \
+          -group_path_count $many -endpoint_path_count 4 -unique_paths_to_endpoint] {
+        dict lappend unchecked_paths $id [list $side [path_fields $path_end $side] [path_class $path_end] \
+          [end_kind $path_end]]
+      }
+    }
+  }
+
   # Remove every exception, then check that the timer holds none.
   foreach entry $exceptions {
     if {![dict exists $entry spec]} {
@@ -724,7 +773,6 @@ if {$do_exceptions} {
     closure_fail "exceptions left after removal: [join $left {; }]"
   }
 
-  set many 10000000
   set endpoints_table [open $out/excepted.tsv w]
   puts $endpoints_table "exception\tside\tend\tstart\tlaunch_clock\tcapture_clock\tend_kind\tclass"
   set summary [open $out/exceptions.tsv w]
@@ -764,19 +812,28 @@ if {$do_exceptions} {
       foreach filter $filters {
         lassign $filter from through to
         # A bound is the only constraint on some ends (irq), so unconstrained paths count.
+        set found {}
         foreach path_end [find_timing_paths -path_delay $side {*}[filter_options $from $through $to] \
             -group_path_count $many -endpoint_path_count 4 -unique_paths_to_endpoint -unconstrained] {
-          set fields [path_fields $path_end $side]
+          lappend found [list [path_fields $path_end $side] [path_class $path_end] [end_kind $path_end]]
+        }
+        if {[dict exists $unchecked_paths $id]} {
+          foreach item [dict get $unchecked_paths $id] {
+            if {[lindex $item 0] eq $side} {
+              lappend found [lrange $item 1 end]
+            }
+          }
+        }
+        foreach item $found {
+          lassign $item fields class kind
           lassign $fields start end launch capture
-          set class [path_class $path_end]
-          set kind [end_kind $path_end]
           set key [list $end $class $launch $capture $kind]
           if {![dict exists $covered $key]} {
             dict set covered $key 1
             dict incr classes "$class $launch>$capture $kind"
           }
           dict set excepted $end 1
-          puts $endpoints_table [join [list $id $side $end $start $launch $capture [end_kind $path_end] $class] "\t"]
+          puts $endpoints_table [join [list $id $side $end $start $launch $capture $kind $class] "\t"]
         }
       }
     }
@@ -823,6 +880,23 @@ if {$do_exceptions} {
               continue
             }
             set capture $clock
+          }
+          # A pin without a timing check is otherwise unconstrained, so a bound to it only
+          # tightens, whatever its value. Its paths are listed apart and the pin leaves
+          # the search below.
+          if {[dict exists $unchecked_pins $id]} {
+            foreach item [dict get $unchecked_paths $id] {
+              lassign $item item_side fields
+              if {$item_side eq $side && [lindex $fields 2] eq [get_name $clock]} {
+                puts $tightened [join [list $id $side [lindex $fields 0] [lindex $fields 1] [get_name $clock] \
+                  no_check] "\t"]
+              }
+            }
+            set unchecked [dict get $unchecked_pins $id]
+            set capture [lmap object $capture {expr {$object in $unchecked ? [continue] : $object}}]
+            if {![llength $capture]} {
+              continue
+            }
           }
           # A bound below the clock's period, clock latency counted, only tightens the
           # path: it relaxes nothing and is listed apart.

@@ -105,10 +105,17 @@ if {[info exists ::corner_repair] && $::corner_repair} {
   global_route -start_incremental
   # Slew and load first, on each corner's parasitics. A net that case analysis holds
   # constant carries no slew in the timer, so repair passes it by; the sign-off still
-  # judges it. The buffers and inverters that fan a held port out get drive 4 at least.
+  # judges it. A design that sets ::held_net_repair repairs those nets once more with
+  # the case settings off, and one that lists ::held_port_trees gives the buffers and
+  # inverters that fan those ports out drive 4 at least.
   repair_design -slew_margin $::design_margin -cap_margin $::design_margin {*}[flow_hook repair_design_options]
-  foreach port $::held_port_trees {
-    flow_strengthen_port_tree $port
+  if {[info exists ::held_net_repair] && $::held_net_repair} {
+    flow_repair_held_nets $reports/held_nets.txt
+  }
+  if {[info exists ::held_port_trees]} {
+    foreach port $::held_port_trees {
+      flow_strengthen_port_tree $port
+    }
   }
   repair_timing -setup -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
   flow_legalize

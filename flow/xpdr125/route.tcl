@@ -18,7 +18,7 @@ set ::extraction_rules $::platform_dir/rcx_patterns.rules
 # After detailed routing, slow and fast are timed and repaired on their own extraction.
 set ::corner_repair 1
 
-# Ports that case analysis holds in the functional modes and whose fan-out the flow's
-# timer sees no slew on: test_mode's buffers reach the scan-out muxes at the DAC pads and
-# the reset bypasses across the die (scan_en has a tree of its own).
-set ::held_port_trees {test_mode}
+# Nets that case analysis holds in any mode are repaired once more with the case
+# settings off, because the timer carries no slew on them while the sign-off judges it
+# (reports/held_nets.txt).
+set ::held_net_repair 1
