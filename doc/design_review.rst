@@ -607,11 +607,15 @@ the ``clk`` rise that takes an SPI request and *P* the last cycle of a pass.
        of its change, 16 ns at 125 MHz (17.4 ns at 115 MHz). In release 1.2's layout it
        settles 6.63 ns after the ``clk`` edge at the pin.
      - low
-     - A 16 ns bound on that net in the grade's constraints would show a detour in the
-       new layout. Without it the margin rests on this one figure.
-     - Open. Sign-off ``constrained`` does not count the pin, which has no check; the
-       figure of 6.63 ns is from release 1.2's layout and was not measured on the
-       grade's.
+     - Fixed for the grade. Its constraints bound the net to the six ``A_BIST_EN`` pins to
+       16 ns, which makes each pin an endpoint. An assertion in the grade's RTL patch
+       (``dump_memory`` and ``phase_meas``) requires two cycles with no BIST or functional
+       access to each macro on each side of every change of the enable. The closure
+       report counts the bound as tightening, since the pins have no check.
+     - Sign-off ``slack`` and ``exceptions`` in the functional and MBIST modes.
+       ``make grade-mbist-enable`` reports the arrival at each pin with the sign-off's
+       parasitics (run record "Release 2.0 run"). ``make grade-bist-enable-case``: the
+       assertion stops the ``mbist`` run when LEAVE is cut to one cycle.
    * - G9
      - Pass against the shortest epoch. A pass ends 819 cycles after its epoch sample
        reaches ``phase_meas``, 6.55 us or 262 samples at 125 MHz against 7.12 us or 285
@@ -718,8 +722,8 @@ the ``clk`` rise that takes an SPI request and *P* the last cycle of a pass.
      - No change. The drop follows the core current and stays far below the bar.
      - Sign-off ``power`` and ``ir`` on the grade's layout.
 
-Every case above was worked from the RTL by reading, and from the runs and timing
-named; the bench runs and the re-timing of release 1.2's layout used run H's build. The bench runs have no delays, so G2, G3, G6, G8 and G13 rest on timing of
-release 1.2's layout and must be checked again on the grade's. Only G14 fails a run.
-It needs a bench change that this project can't make, and no test yet places the
-clock-stop drain of G3 with delays.
+Every case above was worked from the RTL by reading, and from the runs and timing named;
+the bench runs and the re-timing of release 1.2's layout used run H's build. The bench
+runs have no delays, so G2, G3, G6, G8 and G13 rest on timing of the grade's own layout,
+which the sign-off judges. G8 and G14 were fixed in the grade's constraints, RTL patch
+and bench patch. No test yet places the clock-stop drain of G3 with delays.
