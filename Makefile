@@ -1107,7 +1107,8 @@ grade-held-nets-case: grade-cts
 # The kit's antenna deck counts a diode that only a higher metal joins, so it passes
 # most faults on nets into the SRAMs, whose abstracts carry no antenna values. A copy
 # made at run time counts a diode only on the layers that already join it; the grade's
-# GDS must give no marker. It runs on one core per deck thread for about an hour.
+# GDS must give no marker. It runs on one core per deck thread for about an hour. The
+# deck takes a relative report path from the layout's folder, so both paths are absolute.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 3
 ANTENNA_OUT := $(GRADE_BUILD)/antenna_strict
@@ -1117,8 +1118,9 @@ grade-antenna-strict: grade-finish
 	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
 	@! cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_OUT)/strict.drc || { echo "grade-antenna-strict: the deck was not changed"; exit 1; }
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(GRADE_FLOW)/final/$(DESIGN_TOP).gds -rd topcell=$(DESIGN_TOP) \
-	  -rd threads=$(ANTENNA_THREADS) -rd report=$(ANTENNA_OUT)/antenna.lyrdb > $(ANTENNA_OUT)/antenna.log 2>&1
+	@rm -f $(ANTENNA_OUT)/antenna.lyrdb
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(GRADE_FLOW)/final/$(DESIGN_TOP).gds) -rd topcell=$(DESIGN_TOP) \
+	  -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_OUT)/antenna.lyrdb) > $(ANTENNA_OUT)/antenna.log 2>&1
 	python3 scripts/antenna_markers.py $(ANTENNA_OUT)/antenna.lyrdb
 
 # The count must fail on a report with one marker.
