@@ -22,19 +22,19 @@ xpdr_125,bench_score_cycles_per_link,256
 xpdr_125,bench_score_fill_cycles,48
 xpdr_125,bench_turnaround_adc_cycles,15
 xpdr_125,bench_workload_cycles,48307
-xpdr_125,cell_area_um2,1.26394e+06
+xpdr_125,cell_area_um2,1.26676e+06
 xpdr_125,core_area_um2,3.36154e+06
 xpdr_125,die_area_um2,6.53482e+06
-xpdr_125,excepted_endpoints,18122
-xpdr_125,exceptions,25
-xpdr_125,hold_slack_ns,0.135456
-xpdr_125,max_delays_ns,81
+xpdr_125,excepted_endpoints,18134
+xpdr_125,exceptions,26
+xpdr_125,hold_slack_ns,0.119733
+xpdr_125,max_delays_ns,97
 xpdr_125,period_ns,8
-xpdr_125,power_mw,37.3363
-xpdr_125,setup_slack_ns,0.095953
-xpdr_125,synth_cells,56546
-xpdr_125,timed_endpoints,89317
-xpdr_125,wire_length_um,5.22297e+06
+xpdr_125,power_mw,36.7505
+xpdr_125,setup_slack_ns,0.239854
+xpdr_125,synth_cells,57212
+xpdr_125,timed_endpoints,89329
+xpdr_125,wire_length_um,5.62389e+06
 xpdr_eco1,bench_loop_latency_cycles,26
 xpdr_eco1,bench_score_cycles_per_link,256
 xpdr_eco1,bench_score_fill_cycles,48
