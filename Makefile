@@ -411,7 +411,7 @@ pad-load-case:
 # run for each, started by scripts/signoff_schedule.py as memory allows, then the project's
 # own scripts on each final netlist and on the drop files of each run, the checksums of
 # the three releases and the cases.
-# The grade's run is the longest (107 minutes in run J), so it starts first.
+# The grade's run is the longest (107 minutes in run J, 68 in run K), so it starts first.
 SIGNOFF_CONFIGS ?= xpdr_125 xpdr xpdr_eco1 xpdr_eco2
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

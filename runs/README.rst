@@ -10,7 +10,9 @@ and that of release 1.2 release 1.1's with the patch of ECO 2 (run record "ECO 2
 ``--record`` in run F (``make signoff SIGNOFF_FLAGS=--record``, run record "Closure") and
 again, unchanged, in run G, which also wrote the ``xpdr_eco1`` rows (run record "ECO 1"),
 and in run H, which also wrote the ``xpdr_eco2`` rows (run record "ECO 2"), and in run J,
-which wrote the ``xpdr_125`` rows (run record "125 MHz grade").
+which wrote the ``xpdr_125`` rows (run record "125 MHz grade"). Run K wrote all four
+configurations' rows; those of releases 1.0 to 1.2 came out unchanged and those of
+``xpdr_125`` new (run record "Release 2.0 run").
 Its check ``record`` holds later runs to it.
 
 One row per run that reached a stage and decided something. Slacks are at the slow
@@ -323,4 +325,25 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - 
      - main and density decks, 0
      - 56,546 synthesized
+     - die 6.53 mm2
+   * - sign-off run K, clean checkout, all four configurations (`014 <014_release20.rst>`_)
+     - c2344c3
+     - whole ``make signoff`` with every script, exit 0; SIGNOFF OPEN on electrical
+       (``spi_miso``) alone in each of the four
+     - +0.240 (grade) / +0.589 / +0.590 / +0.585
+     - 0
+     - +0.120 (grade) / +0.012 / +0.070 / +0.070
+     - 
+     - 0 / 0 / 0 / 0; stricter antenna deck 0
+     - 57,212 / 55,616 / 55,890 / 56,005 synthesized
+     - die 6.53 mm2
+   * - release run on run K's build, 125 MHz grade (`014 <014_release20.rst>`_)
+     - 5557c9a
+     - release, SIGNOFF FAIL on electrical (``spi_miso``) alone
+     - +0.240
+     - 0
+     - +0.120
+     - 
+     - main and density decks, 0
+     - 57,212 synthesized
      - die 6.53 mm2
