@@ -41,63 +41,78 @@ shift, the board budgets and every pin-level cycle count are those of the 115 MH
   slow corner is within 5% of the period, and places 40 spare sets with a flip-flop each
   before routing.
 * The grade's constraints bound clock-to-clock crossings to 6 ns and the path between a
-  synchronizer's stages to 2 ns (design review, 125 MHz grade).
+  synchronizer's stages to 2 ns (design review, 125 MHz grade), and the net from MBIST's
+  enable flop to the six macros' ``A_BIST_EN`` pins to 16 ns, the two idle cycles on
+  each side of a change (G8). An assertion in the grade's RTL patch backs that bound.
+* The route stage repairs every net that case analysis holds in a scene with the case
+  settings off and lists them (``reports/held_nets.txt``).
+* The grade's bench patch (``grade/bench.patch``) places the planned SPI writes of
+  ``irq_sources`` in time and counts MBIST's samples from ``+period_ns``, so the locked
+  bench's schedule, made for 8.695 ns, no longer fails at 8.0 ns (G14). It changes that
+  schedule alone.
 
-Sign-off run J was ``make signoff SIGNOFF_CONFIGS=xpdr_125`` on a clean checkout of
-commit 8d89a8f beside the project's own, and it also rebuilt releases 1.0 to 1.2 with
-their checksums. It ended::
+Sign-off run K was one whole ``make signoff SIGNOFF_FLAGS=--record`` of the four
+configurations on a clean checkout of commit c2344c3 beside the project's own, with every
+project script, case and the stricter antenna deck inside it (run record "Release 2.0
+run"). It ended with exit status 0 after 2 hours 14 minutes, the layouts built
+beforehand in the same checkout. The grade's run ended::
 
-    SIGNOFF OPEN xpdr_125 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim,
-                 electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN xpdr_125 (not signed off): 28 passed; open: electrical; not applicable: frozen,
+                 rebuilt, levels, faults, record
 
-Timing met in every mode and corner at 8.0 ns, and DRC, LVS, drop, power and the other
-checks passed. ``electrical`` is open on the ``spi_miso`` ``tool:`` row. ``bench`` and
-``gatesim`` are open because the locked bench's ``irq_sources`` run plans its SPI frames
-in ``clk`` cycles for 8.695 ns and fails on its own schedule at 8.0 ns. ``mutants`` and
-``coverage`` are open because they can't run while that run fails. The project may not
-mend the locked bench, so each of the four has a pending row with that cause (design
-review, 125 MHz grade, G14). ``make grade-front-115`` runs mutants and coverage on the
-grade's RTL at 8.695 ns instead.
+``electrical`` is open on the nine capacitance items of the ``spi_miso`` ``tool:`` row
+alone. ``bench``, ``gatesim``, ``mutants`` and ``coverage``, open in run J on the locked
+bench's fault, pass on the grade's own configuration at 8.0 ns with the bench patch.
+Releases 1.0, 1.1 and 1.2 ended SIGNOFF OPEN on the same row alone, as in run H.
 
-The grade's release run on run J's build ended SIGNOFF FAIL on those checks and on
-``record``. Run J's ``make signoff`` stopped after the sign-off run, in the closure
-report, whose same-clock check took the grade's tightening synchronizer bounds for
-relaxations. The check was mended at commit dcd58b8 and the irq arrival bad case at
-commit a126a2e. The rest of the target's steps then passed on run J's build from those
-commits, but outside the same ``make signoff`` (run record "125 MHz grade").
+The grade's release run on run K's build (``signoff run signoff/xpdr_125.toml
+--release``, 36 minutes) ended SIGNOFF FAIL on ``electrical`` alone, the ``spi_miso``
+row, with 29 checks passed, ``record`` among them against run K's committed rows.
 
-Results of run J, with release 1.2's run H in parentheses:
+Results of run K, with run J in parentheses:
 
-* Setup +0.096 ns and hold +0.135 ns over every mode and corner at 8.0 ns (+0.585 and
-  +0.070 ns at 8.695 ns). The timing bar held at placement (+0.355 ns) and after the
-  tree (+0.295 ns).
-* Power on the virus workload 37.34 mW (34.88 mW). Drop at 1.25 times that load is
-  0.309% on VDD and 0.339% on VSS, and 0.339% at the worst clock cell (0.290%, 0.250%
-  and 0.290%).
+* Setup +0.240 ns and hold +0.120 ns over every mode and corner at 8.0 ns (+0.096 and
+  +0.135 ns). The timing bar held at placement (+0.327 ns) and after the tree
+  (+0.169 ns). The flow's timer reads the slow corner's setup 48 ps below the sign-off in
+  func and mbist, with the cause in ``grade/corner_causes.tsv``; the other rows are within
+  25 ps.
+* The ``A_BIST_EN`` bound is met with 9.653 ns to spare at the slow corner (latest
+  arrival 6.347 ns) and 13.518 ns at the fast corner.
+* The route stage listed 1,508 held nets and changed none; the worst held slew is
+  1.421 ns.
+* Power on the virus workload 36.75 mW (37.34 mW). Drop at 1.25 times that load is
+  0.315% on VDD and 0.277% on VSS, and 0.315% at the worst clock cell (0.309%, 0.339%
+  and 0.339%).
 * DRC with the extra rules and density, LVS 25 of 25 and antennas passed. The stricter
-  antenna deck for nets into the SRAMs gave no marker in 31 rule categories.
-* 56,546 cells synthesized, 53.30% starting utilization on release 1.2's core and a wire
-  length of 5,223,000 um, with 40 spare sets of a flip-flop each.
-* The locked bench's cycle counts at 8.0 ns are 256 cycles a link for scoring, 26 for
-  the loop latency and 48,307 for the workload (under 50,000).
+  antenna deck for nets into the SRAMs gave no marker in 31 rule categories, inside
+  ``make signoff``.
+* Bench 17 of 17, gatesim 24 of 24, mutants 29 of 30 and 18 of 20 in control logic
+  (release 1.2's three survivors), coverage 99.85% of lines and 99.63% of branches.
+* 57,212 cells synthesized, 53.48% starting utilization on release 1.2's core and a wire
+  length of 5,624,000 um, with 40 spare sets of a flip-flop each.
+* The bench's cycle counts at 8.0 ns are 256 cycles a link for scoring, 26 for the loop
+  latency and 48,307 for the workload (under 50,000).
 
-Releases 1.0, 1.1 and 1.2 stay as they were. Run J rebuilt each from the same checkout
+Releases 1.0, 1.1 and 1.2 stay as they were. Run K rebuilt each from the same checkout
 with the checksums of commits 7bb8edf, a32820b and e10c36c (``make eco1-checksums``,
 ``eco2-checksums`` and ``release12-checksums``). ``make handoff HANDOFF_LEVEL=grade``
 gathers the grade's views, with timing models at 125 MHz.
 
 The picture ``doc/img/layout_final_125.png`` is the grade's routed, filled and sealed
-chip from run J at commit 8d89a8f (``make picture-grade``). Its floorplan, macros and
+chip from run K at commit c2344c3 (``make picture-grade``). Its floorplan, macros and
 pad ring are release 1.2's, and its cells and wires are its own.
+
+Run J (commit 8d89a8f) ended SIGNOFF OPEN on ``bench``, ``gatesim``, ``mutants`` and
+``coverage`` as well, from the locked bench's schedule at 8.0 ns, and its scripts passed
+on its build only after its ``make signoff`` (run record "125 MHz grade").
 
 Open in release 2.0:
 
-* the ``spi_miso`` ``tool:`` row
-* the locked bench's ``irq_sources`` fault at 8.0 ns, with the four checks it holds
-  open (``bench``, ``gatesim``, ``mutants`` and ``coverage``), and so a failed release
-  run
+* the ``spi_miso`` ``tool:`` row, and so a failed release run
 * the rtl check's compare points that rest on random cycles, and three surviving
   mutants as in release 1.2 (Known weaknesses)
+* the MBIST enable assertion has been seen to fail only on an MBIST access; no test
+  makes a functional access too near the enable's change
 
 Release 1.2
 -----------
@@ -243,14 +258,15 @@ with its bad cases. The ECOs and the grade are covered as follows.
   design and bench (``make eco2-ci``), and shows ECO 2's bench failing on release 1.1's
   RTL (``make eco2-bench-case``). ECO 2's bench holds ECO 1's change as well, so ECO 1's
   mutants and coverage were left to the whole sign-off.
-* 125 MHz grade: it applies the grade's patches to a copy and runs the sign-off command
-  on its lock, design and the locked bench at 8.0 ns (``make grade-ci``). This ends open
-  on the bench's ``irq_sources`` fault, which is on the pending list.
+* 125 MHz grade: it applies the grade's patches to a copy, the bench patch among them,
+  runs the sign-off command on its lock, design and bench at 8.0 ns (``make grade-ci``),
+  and shows the grade's bench failing on release 1.1's RTL (``make grade-bench-case``).
 * It shows the sign-off scheduler rejecting failed runs (``make
   signoff-schedule-case``).
 
-From a clean checkout with an empty HOME, CI took 15 minutes at commit a126a2e (17 at
-72e39b0).
+From a clean checkout with an empty HOME, CI took 9 minutes 54 seconds at commit 5557c9a,
+beside the grade's release run (run record "Release 2.0 run"); 15 minutes at a126a2e on
+an earlier machine.
 
 ``make signoff`` builds the layout of each configuration in ``SIGNOFF_CONFIGS``. These
 are release 1.0 to its GDS and hand-off views, ECO 1 on top of it, ECO 2 on top of that,
@@ -274,9 +290,13 @@ The project's own scripts then run on each layout with their bad cases:
   ``eco2-checksums`` and ``release12-checksums``)
 * the splice's bad case (``make eco2-splice-case``) and the pad loads
 
-``make signoff`` runs outside CI. Run H, with the three configurations side by side,
-took 2 hours 44 minutes from a clean checkout, most of it in DRC. The four runs under
-the schedule are estimated at about 3 hours 35 minutes and have not been run yet.
+With the grade in the list, the stricter antenna deck runs on the grade's GDS beside the
+sign-off runs, and the grade's scripts add its equivalence, irq arrivals, corner timing,
+bench schedule, MBIST enable and their cases.
+
+``make signoff`` runs outside CI. Run K, the four configurations under the schedule,
+took 2 hours 14 minutes from a clean checkout with the layouts built beforehand (10
+minutes), most of it in DRC, and held at most 42.9 GB with no swap.
 ``SIGNOFF_FLAGS=--record`` writes the figures to ``runs/signoff.csv``.
 
 ``make handoff`` then gathers every hand-off view of release 1.2, with a manifest, in
@@ -291,8 +311,9 @@ Other targets:
 * ``make picture`` (the placed chip, coloured by unit), ``picture-final``,
   ``picture-eco1`` and ``picture-eco2``
 * for the 125 MHz grade, ``make grade-<stage>`` (``synth`` to ``finish``, and
-  ``views``), ``grade-equiv``, ``grade-front-115``, ``grade-corner-timing``,
-  ``grade-irq-arrivals``, ``grade-antenna-strict`` and ``picture-grade``
+  ``views``), ``grade-equiv``, ``grade-front``, ``grade-bench-115``, ``grade-bench-83``,
+  ``grade-corner-timing``, ``grade-irq-arrivals``, ``grade-mbist-enable``,
+  ``grade-antenna-strict`` and ``picture-grade``
 
 Layout runs are pinned to a thread count (``NUM_THREADS``, 4 by default), at which they
 repeat exactly. The grade's layout came out the same at 6 and 8 threads.
@@ -380,11 +401,16 @@ Layout and timing
   for shift setup at the slow corner (-38 ps), where the flow's timer takes ECO 2's two
   AOI21 inputs on one net as switching together. On the grade's layouts the flow still
   read 20 to 45 ps on either side of the sign-off, so the grade repairs setup to a
-  0.1 ns margin (run record "125 MHz grade").
+  0.1 ns margin (run record "125 MHz grade"). On release 2.0's layout the flow's slow
+  corner reads 48 ps below the sign-off in func and mbist: its worst path is 39 cells
+  deep, and the flow's extraction gives those nets 1.1% more capacitance
+  (``grade/corner_causes.tsv``).
 * In the 125 MHz grade the flow's timer carries no slew on a net that case analysis
-  holds, while the sign-off judges it. The corner repair strengthens ``test_mode``'s
-  fan-out by name (run record "125 MHz grade", trial I), and another held port with a
-  long net would need adding to its list.
+  holds, while the sign-off judges it (run record "125 MHz grade", trial I). The route
+  stage therefore repairs every held net in a scene with the case settings off and lists
+  them in ``reports/held_nets.txt``; on release 2.0's layout it changed none of the
+  1,508 held nets, whose worst slew is 1.421 ns. The repair has changed a net only on an
+  earlier layout (one inverter, 2.620 to 0.999 ns).
 
 Function and spares
 ~~~~~~~~~~~~~~~~~~~
