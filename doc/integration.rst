@@ -142,10 +142,10 @@ The host still samples ``irq`` no earlier than 100 ns after ``spi_cs_n`` rises. 
 MBIST macro runs the same March in parallel, so the time per macro is the time of the
 whole run.
 
-Power. On the power-virus workload the grade draws 37.34 mW (sign-off run J), against
+Power. On the power-virus workload the grade draws 36.75 mW (sign-off run K), against
 34.88 mW for release 1.2 at 115 MHz (run H). At 1.25 times that load the worst static
-drop is 0.309% on VDD and 0.339% on VSS, and 0.309% and 0.339% at the worst clock cell
-(``make ir-report`` on run J; release 1.2: 0.290%, 0.250% and 0.290%), against the 2%
+drop is 0.315% on VDD and 0.277% on VSS, and 0.315% and 0.277% at the worst clock cell
+(``make ir-report`` on run K; release 1.2: 0.290%, 0.250% and 0.290%), against the 2%
 and 1.5% bars. The supply pads, their order and the bonding are unchanged.
 
 Spare cells. The grade has 40 spare sets placed before routing, each with a NAND2,
@@ -160,8 +160,9 @@ layout: take the chain table from ``test/scan_chains.txt`` of the grade's hand-o
 
 Bench. The locked bench's ``irq_sources`` run plans its SPI frames in ``clk`` cycles
 for 8.695 ns and fails at 8.0 ns on its own schedule, with ``irq`` matching the model
-in every judged cycle (design review, 125 MHz grade, G14). The other eleven runs pass
-at 8.0 ns.
+in every judged cycle (design review, 125 MHz grade, G14). The grade's bench patch
+places those writes in time, and with it all twelve runs pass at 8.0 ns (sign-off run
+K). A host that plans its own SPI traffic in ``clk`` cycles should do the same.
 
 Hand-off views
 --------------
