@@ -324,6 +324,153 @@ bar of -0.400 ns; run J read +0.355 and +0.295 ns. The 8 ns bound on ``irq`` kee
 The releases' runs
 ~~~~~~~~~~~~~~~~~~
 
+Item lines of the releases' runs (``build/signoff/<configuration>.log``; N/A where the
+configuration gives the check nothing to judge, ``record`` because the run wrote the rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.0 (``xpdr``)
+     - release 1.1 (``xpdr_eco1``)
+     - release 1.2 (``xpdr_eco2``)
+   * - ``lock``
+     - PASS 3 of 3
+     - PASS 3 of 3
+     - PASS 3 of 3
+   * - ``design``
+     - PASS 14 of 14
+     - PASS 14 of 14
+     - PASS 14 of 14
+   * - ``size``
+     - PASS 2 of 2
+     - PASS 2 of 2
+     - PASS 2 of 2
+   * - ``structure``
+     - PASS 6 of 6
+     - PASS 6 of 6
+     - PASS 6 of 6
+   * - ``antenna``
+     - PASS 1 of 1
+     - PASS 1 of 1
+     - PASS 1 of 1
+   * - ``crossings``
+     - PASS 14 of 14
+     - PASS 14 of 14
+     - PASS 14 of 14
+   * - ``placement``
+     - PASS 3 of 3
+     - PASS 3 of 3
+     - PASS 3 of 3
+   * - ``bench``
+     - PASS 17 of 17
+     - PASS 17 of 17
+     - PASS 17 of 17
+   * - ``equiv``
+     - PASS 6 of 6
+     - PASS 6 of 6
+     - PASS 6 of 6
+   * - ``grid``
+     - PASS 11 of 11
+     - PASS 11 of 11
+     - PASS 11 of 11
+   * - ``parasitics``
+     - PASS 3 of 3
+     - PASS 3 of 3
+     - PASS 3 of 3
+   * - ``electrical``
+     - OPEN 19 of 28
+     - OPEN 19 of 28
+     - OPEN 19 of 28
+   * - ``corners``
+     - PASS 15 of 15
+     - PASS 15 of 15
+     - PASS 15 of 15
+   * - ``slack``
+     - PASS 60 of 60
+     - PASS 60 of 60
+     - PASS 60 of 60
+   * - ``routing``
+     - PASS 6 of 6
+     - PASS 6 of 6
+     - PASS 6 of 6
+   * - ``coverage``
+     - PASS 3 of 3
+     - PASS 3 of 3
+     - PASS 3 of 3
+   * - ``power``
+     - PASS 5 of 5
+     - PASS 5 of 5
+     - PASS 5 of 5
+   * - ``constrained``
+     - PASS 26 of 26
+     - PASS 26 of 26
+     - PASS 26 of 26
+   * - ``clocks``
+     - PASS 27 of 27
+     - PASS 27 of 27
+     - PASS 27 of 27
+   * - ``exceptions``
+     - PASS 3 of 3
+     - PASS 3 of 3
+     - PASS 3 of 3
+   * - ``sdc``
+     - PASS 31 of 31
+     - PASS 31 of 31
+     - PASS 31 of 31
+   * - ``rtl``
+     - PASS 7 of 7
+     - PASS 7 of 7
+     - PASS 7 of 7
+   * - ``ir``
+     - PASS 2 of 2
+     - PASS 2 of 2
+     - PASS 2 of 2
+   * - ``macros``
+     - PASS 17 of 17
+     - PASS 17 of 17
+     - PASS 17 of 17
+   * - ``lvs``
+     - PASS 25 of 25
+     - PASS 25 of 25
+     - PASS 25 of 25
+   * - ``gatesim``
+     - PASS 24 of 24
+     - PASS 24 of 24
+     - PASS 24 of 24
+   * - ``mutants``
+     - PASS 2 of 2
+     - PASS 2 of 2
+     - PASS 2 of 2
+   * - ``drc``
+     - PASS 3 of 3
+     - PASS 3 of 3
+     - PASS 3 of 3
+   * - ``goals``
+     - PASS 4 of 4
+     - PASS 8 of 8
+     - PASS 9 of 9
+   * - ``rebuilt``
+     - N/A
+     - N/A
+     - N/A
+   * - ``frozen``
+     - N/A
+     - PASS 6 of 6
+     - PASS 13 of 13
+   * - ``levels``
+     - N/A
+     - N/A
+     - N/A
+   * - ``faults``
+     - N/A
+     - N/A
+     - N/A
+   * - ``record``
+     - N/A
+     - N/A
+     - N/A
+
 Releases 1.0, 1.1 and 1.2 were rebuilt in the same checkout with the layouts of commits
 7bb8edf, a32820b and e10c36c (checksums below), and their runs gave the figures that
 ``runs/signoff.csv`` already held: setup +0.589, +0.590 and +0.585 ns, hold +0.012,
