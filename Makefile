@@ -105,11 +105,11 @@ views: finish
 # CHECKS
 # $(1) floorplan tables, $(2) report
 CHECK_FLOORPLAN_RUN = CHECK_DEF=$(BUILD)/place.def CHECK_NETLIST=$(NETLIST) \
-  CHECK_SETTINGS=flow/xpdr/settings.tcl CHECK_FLOORPLAN=$(1) CHECK_LEFS="$(KIT_LEFS)" \
+  CHECK_SETTINGS=$(FLOW_DESIGN)/settings.tcl CHECK_FLOORPLAN=$(1) CHECK_LEFS="$(KIT_LEFS)" \
   CHECK_REPORT=$(2) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: place
-	$(call CHECK_FLOORPLAN_RUN,flow/xpdr/floorplan.tcl,$(BUILD)/reports/check_floorplan.txt)
+	$(call CHECK_FLOORPLAN_RUN,$(FLOW_DESIGN)/floorplan.tcl,$(BUILD)/reports/check_floorplan.txt)
 
 # The check must reject a floorplan table with a moved pad.
 check-floorplan-case: place
@@ -203,7 +203,7 @@ equiv: place
 	env TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" $(EQUIV_SCRIPT) $(BUILD)/equiv $(BUILD)/place.v $(BUILD)/synth/stages
 
 ci: front flow-ci equiv early pad-load pad-load-case eco1-lock eco1-bench-case eco2-ci eco2-bench-case grade-ci grade-bench-case \
-  signoff-schedule-case
+  derivative-ci derivative-check-floorplan derivative-early signoff-schedule-case
 	@echo "ci: passed"
 
 # SIMULATIONS
@@ -411,21 +411,23 @@ pad-load-case:
 # run for each, started by scripts/signoff_schedule.py as memory allows, then the project's
 # own scripts on each final netlist and on the drop files of each run, the checksums of
 # the three releases and the cases.
-# The grade's run is the longest (107 minutes in run J, 68 in run K), so it starts first.
-SIGNOFF_CONFIGS ?= xpdr_125 xpdr xpdr_eco1 xpdr_eco2
+# The derivative's run is the longest and runs alone, so it starts first, and the grade's
+# (107 minutes in run J, 68 in run K) next.
+SIGNOFF_CONFIGS ?= xpdr_4link xpdr_125 xpdr xpdr_eco1 xpdr_eco2
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
 SIGNOFF_RUN ?= signoff run
 
 .PHONY: signoff signoff-schedule-case eco1-checksums eco1-checksums-case \
-  $(addprefix signoff-scripts-,xpdr xpdr_eco1 xpdr_eco2 xpdr_125)
+  $(addprefix signoff-scripts-,xpdr xpdr_eco1 xpdr_eco2 xpdr_125 xpdr_4link)
 
 # Layout and views that each configuration's run reads
 SIGNOFF_NEEDS_xpdr := finish views
 SIGNOFF_NEEDS_xpdr_eco1 := eco1-finish eco1-synth eco1-views
 SIGNOFF_NEEDS_xpdr_eco2 := eco2-finish eco2-synth eco2-views
 SIGNOFF_NEEDS_xpdr_125 := grade-finish grade-views
+SIGNOFF_NEEDS_xpdr_4link := derivative-finish derivative-views
 $(foreach config,$(SIGNOFF_CONFIGS),$(if $(SIGNOFF_NEEDS_$(config)),,\
   $(error SIGNOFF_CONFIGS: make signoff has no layout for $(config))))
 
@@ -434,6 +436,7 @@ SIGNOFF_OUT_xpdr = $(SIGNOFF_OUT)/xpdr
 SIGNOFF_OUT_xpdr_eco1 = $(ECO_SIGNOFF_OUT)
 SIGNOFF_OUT_xpdr_eco2 = $(ECO2_SIGNOFF_OUT)
 SIGNOFF_OUT_xpdr_125 = $(GRADE_SIGNOFF_OUT)
+SIGNOFF_OUT_xpdr_4link = $(DERIVATIVE_SIGNOFF_OUT)
 
 # RUN SCHEDULE
 # One run at -j 5 needs up to 21 GB. The sign-off's own process holds about 9 GB from
@@ -445,9 +448,20 @@ SIGNOFF_OUT_xpdr_125 = $(GRADE_SIGNOFF_OUT)
 # and when the memory available holds 21 GB on top of what the running runs may still
 # grow to and 2 GB for other jobs. A higher SIGNOFF_JOBS runs more decks at once and
 # needs a higher SIGNOFF_PEAK_MB.
+# Each configuration has its own peak, the most that its run held in run K (or, for the
+# derivative, in its own runs) with about 5% on top, and SIGNOFF_PEAK_MB stands for any
+# other. Two three-link runs fit side by side; the derivative's run, with a three-link
+# one beside it, would not, so it runs alone.
 SIGNOFF_SLOTS ?= 2
-SIGNOFF_PEAK_MB ?= 21000
+SIGNOFF_PEAK_MB ?= 24000
 SIGNOFF_RESERVE_MB ?= 2000
+SIGNOFF_PEAK_xpdr := 21000
+SIGNOFF_PEAK_xpdr_eco1 := 23500
+SIGNOFF_PEAK_xpdr_eco2 := 23500
+SIGNOFF_PEAK_xpdr_125 := 20000
+SIGNOFF_PEAK_xpdr_4link := 30000
+SIGNOFF_PEAKS = $(foreach config,$(SIGNOFF_CONFIGS),$(if $(SIGNOFF_PEAK_$(config)),\
+  --peak $(notdir $(SIGNOFF_OUT_$(config)))=$(SIGNOFF_PEAK_$(config))))
 SIGNOFF_SCHEDULE = python3 scripts/signoff_schedule.py --command="$(SIGNOFF_RUN)" --jobs $(SIGNOFF_JOBS) \
   --flags="$(SIGNOFF_FLAGS)" --slots $(SIGNOFF_SLOTS) --peak-mb $(SIGNOFF_PEAK_MB) --reserve-mb $(SIGNOFF_RESERVE_MB)
 
@@ -461,14 +475,15 @@ signoff: signoff-schedule-case $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEE
 	if [ -n "$(SIGNOFF_ANTENNA)" ]; then \
 	  $(MAKE) grade-antenna-strict antenna-markers-case > $(SIGNOFF_OUT)/antenna_strict.log 2>&1 & antenna=$$!; \
 	  echo "signoff: stricter antenna deck started, log in $(SIGNOFF_OUT)/antenna_strict.log"; fi; \
-	$(SIGNOFF_SCHEDULE) --record $(SIGNOFF_OUT)/schedule.tsv \
+	$(SIGNOFF_SCHEDULE) $(SIGNOFF_PEAKS) --record $(SIGNOFF_OUT)/schedule.tsv \
 	  $(foreach config,$(SIGNOFF_CONFIGS),signoff/$(config).toml=$(SIGNOFF_OUT_$(config))) || status=1; \
 	if [ -n "$$antenna" ]; then \
 	  if wait $$antenna; then grep -h '^antenna markers' $(SIGNOFF_OUT)/antenna_strict.log; \
 	  else tail -5 $(SIGNOFF_OUT)/antenna_strict.log; echo "signoff: the stricter antenna deck failed"; status=1; fi; fi; \
 	exit $$status
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) signoff-scripts-$$config || exit 1; done
-	$(MAKE) eco1-checksums eco1-checksums-case eco2-checksums eco2-checksums-case release12-checksums release12-checksums-case
+	$(MAKE) eco1-checksums eco1-checksums-case eco2-checksums eco2-checksums-case release12-checksums release12-checksums-case \
+	  release20-checksums release20-checksums-case
 	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case
 
 # The scheduler must reject a run that ends in SIGNOFF FAIL, one killed before its
@@ -504,6 +519,11 @@ signoff-schedule-case:
 	  echo "signoff-schedule-case: a run with no memory for it passed"; exit 1; fi
 	@grep -q '^FAIL pass: not started' $(SCHEDULE_CASE)/memory.log || \
 	  { echo "signoff-schedule-case: the run with no memory for it failed for another reason"; exit 1; }
+	@if $(SCHEDULE_CASE_RUN) --peak pass=100000000 --give-up 0.01 pass=$(SCHEDULE_CASE)/pass \
+	    > $(SCHEDULE_CASE)/own_peak.log 2>&1; then \
+	  echo "signoff-schedule-case: a run with no memory for its own peak passed"; exit 1; fi
+	@grep -q '^FAIL pass: not started' $(SCHEDULE_CASE)/own_peak.log || \
+	  { echo "signoff-schedule-case: the run with no memory for its own peak failed for another reason"; exit 1; }
 	@echo "signoff-schedule-case: the failed, killed, partial and unstarted runs rejected as they must be"
 
 # PROJECT SCRIPTS
@@ -891,6 +911,34 @@ release12-checksums-case: eco2-finish
 	  { echo "release12-checksums-case: the comparison failed, but not on the final DEF alone"; exit 1; }
 	@echo "release12-checksums-case: the other final DEF rejected as it must be"
 
+# Release 2.0's final DEF and GDS as this checkout rebuilds them must equal those of
+# commit c2344c3, the GDS with its header dates zeroed.
+RELEASE20_SUMS = $(GRADE)/release20.sha256
+
+release20-checksums: grade-finish
+	@mkdir -p build/reports
+	@sh scripts/release_checksums.sh $(GRADE_FLOW) $(DESIGN_TOP) final > build/reports/release20_checksums.txt
+	@cat build/reports/release20_checksums.txt
+	@grep -v '^#' $(RELEASE20_SUMS) | diff - build/reports/release20_checksums.txt > /dev/null || \
+	  { echo "release20-checksums: release 2.0's layout differs from commit c2344c3's"; exit 1; }
+	@echo "release20-checksums: release 2.0's layout equals commit c2344c3's"
+
+# The comparison must fail on another layout: here release 1.2's final DEF stands in for
+# release 2.0's.
+release20-checksums-case: grade-finish eco2-finish
+	@rm -rf build/checksums_case20 && mkdir -p build/checksums_case20/final
+	@ln -s $(abspath $(ECO2_FLOW)/final/$(DESIGN_TOP).def) build/checksums_case20/final/$(DESIGN_TOP).def
+	@ln -s $(abspath $(GRADE_FLOW)/final/$(DESIGN_TOP).gds) build/checksums_case20/final/$(DESIGN_TOP).gds
+	@sh scripts/release_checksums.sh build/checksums_case20 $(DESIGN_TOP) final > build/checksums_case20/sums.txt
+	@if grep -v '^#' $(RELEASE20_SUMS) | diff - build/checksums_case20/sums.txt > build/checksums_case20/diff.txt; then \
+	  echo "release20-checksums-case: the other layout passed"; exit 1; fi
+	@grep -q '^< .*final/$(DESIGN_TOP).def$$' build/checksums_case20/diff.txt && \
+	  test $$(grep -c '^<' build/checksums_case20/diff.txt) -eq 1 || \
+	  { echo "release20-checksums-case: the comparison failed, but not on the final DEF alone"; exit 1; }
+	@echo "release20-checksums-case: the other final DEF rejected as it must be"
+
+.PHONY: release20-checksums release20-checksums-case
+
 # The splice must refuse a route that changed a held layer: here one Metal5 wire of the
 # scratch route moves by a track.
 ECO2_SPLICE_CASE := $(ECO2_BUILD)/splice_case
@@ -1210,3 +1258,49 @@ grade-mbist-enable-case:
 	@echo "grade-mbist-enable-case: both rejected as they must be"
 
 .PHONY: grade-mbist-enable grade-mbist-enable-case
+
+
+# THE FOUR-LINK DERIVATIVE
+# Release 1.2's function with NUM_LINKS at 4, so seven SRAM macros, at 115 MHz on a
+# larger die, laid out anew from synthesis. Its sources are release 1.2's with the
+# derivative's own patches on top, and its layout runs the stages above in a build folder
+# of its own, with the settings of flow/xpdr4link.
+DERIVATIVE := derivative
+DERIVATIVE_BUILD := build/derivative
+DERIVATIVE_SRC := $(DERIVATIVE_BUILD)/src
+DERIVATIVE_FLOW := $(DERIVATIVE_BUILD)/flow
+DERIVATIVE_PATCHES := $(ECO2_PATCHES) $(wildcard $(DERIVATIVE)/bench.patch) $(DERIVATIVE)/rtl.patch $(DERIVATIVE)/design.patch
+DERIVATIVE_RTL := $(addprefix $(DERIVATIVE_SRC)/,$(RTL_FILES))
+DERIVATIVE_CONFIG := signoff/xpdr_4link.toml
+DERIVATIVE_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_4link
+DERIVATIVE_VARS = BUILD=$(DERIVATIVE_FLOW) FLOW_DESIGN=flow/xpdr4link SDC=constraints/xpdr4link_func.sdc \
+  RTL_FILES="$(DERIVATIVE_RTL)"
+DERIVATIVE_STAGES := synth floorplan place cts route final-layout finish views check-floorplan flow-ci
+
+.PHONY: derivative-source $(addprefix derivative-,$(DERIVATIVE_STAGES)) derivative-ci derivative-front derivative-equiv \
+  derivative-early
+
+derivative-source:
+	$(call stage,derivative_source,$(RTL_FILES) model/xpdr_model_pkg.sv $(wildcard tb/*.sv) design.json \
+	  $(DERIVATIVE_PATCHES) scripts/eco_source.py,,$(DERIVATIVE_SRC)/design.json, \
+	  python3 scripts/eco_source.py --out $(DERIVATIVE_SRC) $(DERIVATIVE_PATCHES))
+
+$(addprefix derivative-,$(DERIVATIVE_STAGES)): derivative-source
+	$(MAKE) $(patsubst derivative-%,%,$@) $(DERIVATIVE_VARS)
+
+# The derivative's final netlist against its RTL, with its own synthesis as hints.
+derivative-equiv: derivative-final-layout
+	env TOP=$(DESIGN_TOP) RTL_FILES="$(DERIVATIVE_RTL)" $(EQUIV_SCRIPT) $(DERIVATIVE_BUILD)/equiv \
+	  $(DERIVATIVE_FLOW)/final/$(DESIGN_TOP).v $(DERIVATIVE_FLOW)/synth/stages
+
+# Lock, design and the locked bench with ECO 1's and ECO 2's patches at four links, from
+# the sources alone; front adds the mutants and coverage.
+derivative-ci: derivative-source tables
+	signoff run $(DERIVATIVE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/derivative_ci
+
+derivative-front: derivative-source tables
+	signoff run $(DERIVATIVE_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/derivative_front
+
+# Constraints and modes on the derivative's placed design, before the clock tree.
+derivative-early: derivative-place
+	signoff run $(DERIVATIVE_CONFIG) --early $(DERIVATIVE_FLOW)/place.def --out $(SIGNOFF_OUT)/derivative_early

@@ -727,3 +727,146 @@ the bench runs and the re-timing of release 1.2's layout used run H's build. The
 runs have no delays, so G2, G3, G6, G8 and G13 rest on timing of the grade's own layout,
 which the sign-off judges. G8 and G14 were fixed in the grade's constraints, RTL patch
 and bench patch. No test yet places the clock-stop drain of G3 with delays.
+
+Four-link derivative
+--------------------
+
+The derivative's review was held before its first layout, from the plan, the floorplan
+scripts and the RTL: release 1.2's with the derivative's patch, ``NUM_LINKS`` at 4, seven
+macros, ``clk`` at 8.695 ns. Where a simulation could show a case, we used the derivative's
+own run of the locked bench (``make derivative-ci``, twelve runs) and a probe bench of
+``phase_meas`` outside the project. *T* is the cycle in which an epoch sample reaches
+``phase_meas``, *P* the last cycle of its pass, and *c* the cycle in which a link takes the
+last sample of a period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - Cell ceiling. Read as a hard count, the sign-off's ``cells`` item fails the
+       derivative, whose first synthesis gave 71,156 cells. The locked ceiling is 64,000,
+       twice the planned 32,000.
+     - medium
+     - The sign-off allows 1.5 times the locked ceiling, 96,000 logic cells.
+     - Sign-off ``size``.
+   * - D2
+     - Outline. Four links in release 1.0's die would start at 64% utilization and would
+       still pass a ceiling on the die alone.
+     - medium
+     - The goal now bounds the die from both sides, 7,300,000 to 7,700,000 um2.
+     - Sign-off ``goals``, and the utilization that the floorplan reports.
+   * - D3
+     - Memory. Two sign-off runs side by side, one of them the derivative's, would use more
+       than the machine's 48 GB.
+     - medium
+     - The scheduler takes a peak for each configuration and starts a run only when memory
+       holds that peak beside the runs already going.
+     - The scheduler's per-configuration peaks (``SIGNOFF_PEAK_xpdr_4link``) and the whole
+       run's memory log.
+   * - D4
+     - Bands. After scan and repair, two links' logic takes about 440,000 um2. A band
+       beside two SRAMs is 784 by about 600 um, which holds about 301,000 um2 at the 64%
+       cap.
+     - medium
+     - No change to the cap. About 140,000 um2 of each pair's logic is placed east of its
+       band, as link 2's correlators were in release 1.x, and the picture must show where.
+     - The placed utilization of each region and the layout picture.
+   * - D5
+     - Workload. At four links the run takes about 49,830 cycles (49,825 in the
+       derivative's CI run), which leaves less than 200 cycles below the goal of 49,999.
+       The fourth link's 13-word setup frame adds about 4,990 cycles to release 1.2's
+       44,840.
+     - low
+     - No change. Adding one more setup word to the workload would use up the margin.
+     - The bench's ``workload`` figure and sign-off ``goals``.
+   * - D6
+     - ``irq_sources`` fails at four links with 19 errors. Its schedule puts internal
+       epochs 700 samples (2,012 cycles) apart for a pass of about 819 cycles, and a pass
+       now ends at *T* + 1,075. Three things break. First, the ``IRQ_CLEAR`` planned at
+       *P* + 1,002 lands 65 cycles after the next epoch. The next case then takes the epoch
+       after that, and finds the flag still set by the pass in between (cycle 50,209).
+       Second, an MBIST start planned 5,131 cycles before an epoch falls about 170 cycles
+       before a pass ends. MBIST waits for it and ends 167 cycles after the planned last
+       cycle, so the epoch meant for the first free cycle is held. Third, a drained MBIST
+       ends 6,204 cycles after its epoch, after the third epoch at 6,036. The pin matched
+       the model in all 324,826 judged cycles, so the RTL is not at fault.
+     - high
+     - The locked bench stays. As for the grade (G14), the derivative carries a bench patch
+       of its own that changes ``irq_sources`` alone (``derivative/bench.patch``, which
+       ``DERIVATIVE_PATCHES`` already takes). With ``IRQ_PERIOD`` at 800 samples (2,300
+       cycles) the run passes on the derivative's RTL, with 329,139 cycles judged and none
+       missed (scratch copy). MBIST's freeze with a drain grows to 6,205 cycles (54.0 us),
+       and the integration notes should give that figure.
+     - ``+test=irq_sources`` in ``make derivative-ci`` and sign-off ``bench``. No test yet
+       shows that the patched run still passes release 1.2 at three links.
+   * - D7
+     - ``mbist_faults`` never plants a fault in link 3's dump SRAM. Its four runs fault
+       macros 0, 1 and 2; 0, 4 and 5; 1, 4 and 6; and 2, 5 and 6 (``MBIST_STATUS`` 0x0701,
+       0x3101, 0x5201 and 0x6401 in the derivative's run). A chip whose bit 11 never sets
+       passes every run, for example one with macro 3 on the ``g_absent`` branch
+       (``mbist.sv`` line 192). Four runs of three faults hold 12 faults, fewer than two
+       for each of seven macros.
+     - medium
+     - The derivative's bench patch adds a fifth run, so that each of the seven macros is
+       faulty in two runs and some run faults the first of any two macros and not the
+       second. The specification's count of planted faults changes with it.
+     - No test yet.
+   * - D8
+     - A host access to the results SRAM can wait three cycles, not two. For link *k* from
+       1 to ``NUM_LINKS`` - 2, with *t* its first candidate read, the unit writes in
+       *t* + 2 to *t* + 4: word 2 of link *k* + 1, word 0 of link *k* - 1, then word 1 of
+       link *k* + 1. In the probe bench a read requested in *T* + 306 is held to *T* + 309
+       and answered in *T* + 311, and the next window opens at *T* + 562. The specification
+       (Host access to the memories) and the comment at ``phase_meas.sv`` line 253 say at
+       most two. Reachable at three links as well, once a pass.
+     - low
+     - Only the text changes, to three cycles. The register file waits for the answer, and
+       a memory read still answers well inside an SPI word (G5).
+     - No test yet. ``host_collisions`` compares the data and does not check the wait.
+   * - D9
+     - The bound of two periods (17.39 ns) on the ``A_BIST_EN`` net lets the enable reach
+       a macro in the second idle cycle after its flop changes. The kit's note forbids an
+       access in the cycle before or after the change. The flop changes at the rise that
+       begins ENTER. A 12 ns net, inside the bound, changes the pin in ENTER's second
+       cycle, and the first March write comes in the next cycle, the one right after the
+       change. The first dump write after RELEASE meets the exit the same way. The net is
+       longest at four links, out to link 3's SRAM in the north-west. The grade's 16 ns
+       (G8) has the same gap.
+     - low
+     - Bound the net to one period (8.695 ns). The change then falls in the first idle
+       cycle, and the second one is the free cycle after it. Release 1.2's layout took
+       6.63 ns (G8).
+     - Sign-off ``slack`` on the bound once it is one period. Until then no test covers
+       it: the assertion checks cycles at the flop, not at the pin.
+   * - D10
+     - The documents describe three links. For a host written from them, link 3's page
+       reads zero (interface, "link 3 in this chip"). Candidate SRAM B holds link 2 alone,
+       each sample makes nine mixers, and ``mbist_faults`` plants six stuck-at faults
+       (specification). The integration notes give a pass of 819 cycles and an MBIST time
+       of 44.5 us.
+     - low
+     - The derivative's documents name four links, twelve mixers and seven macros. They
+       give candidate B to links 2 and 3, and the 1,075-cycle pass with MBIST's drain.
+     - Reading.
+
+Several cases worked out and are not in the table. Arbitration serves links 0 to 3 in
+order when all four dump in cycle *c*. ``LOOP_LATENCY`` reads 26 without contention. With
+four dumps at once, the fourth dump's rates come 161 cycles after its strobe, below the age
+counter's saturation at 255, and its tone B residual is written at the end of *c* + 184.
+That is the 64th sample after the dump, so the plan's 64-sample window for resets still
+holds, but with no cycle to spare, where three links had 16 samples. Candidate SRAM B
+reads link 2 at words 0 to 255 and link 3 at words 256 to 511. ``SCORE_SPAN`` is 256 and
+``SCORE_FILL`` 48. A pass writes 16 result words, so the ring holds exactly 16 epochs and
+``RESULT_PTR`` is 16 times the epoch count modulo 16. ``CTRL``, ``STATUS``, the fourth link
+page, the dump window and ``MBIST_STATUS`` bits 14 to 8 decode at four links. MBIST clears
+all seven macros, and its 5,130-cycle run is unchanged. The remaining bench runs pass at
+four links. The floorplan's trunk, results SRAM and keep-out checks hold for a 2016 um
+core, and the band straps cover both bands. Reading out one epoch takes about 105 us of
+SPI, longer than the shortest epoch (51.2 us). The specification sets no readout rate, so
+this is not counted here.

@@ -14,6 +14,8 @@ parser.add_argument('--jobs', type=int, default=5)
 parser.add_argument('--flags', default='')
 parser.add_argument('--slots', type=int, default=2, help='runs at once')
 parser.add_argument('--peak-mb', type=int, required=True, help='memory of one run at its peak')
+parser.add_argument('--peak', action='append', default=[], metavar='NAME=MB',
+                    help="peak of the run whose output folder is NAME, in place of --peak-mb")
 parser.add_argument('--reserve-mb', type=int, required=True, help='memory kept free for the system and other jobs')
 parser.add_argument('--poll', type=float, default=30.0, help='seconds between looks at the runs')
 parser.add_argument('--give-up', type=float, default=60.0, help='minutes to wait for memory with no run going')
@@ -73,6 +75,7 @@ class Run:
         self.status = None
         self.began = self.drc_began = self.ended = None
         self.size_mb = self.peak_mb = 0
+        self.expected_mb = peaks.get(self.name, args.peak_mb)
 
     def start(self):
         os.makedirs(os.path.dirname(self.log) or '.', exist_ok=True)
@@ -113,7 +116,16 @@ class Run:
         return lines[-1] if lines else ''
 
 
+peaks = {}
+for spec in args.peak:
+    name, separator, value = spec.partition('=')
+    if not separator or not value.isdigit():
+        sys.exit(f'signoff schedule: --peak {spec}: not NAME=MB')
+    peaks[name] = int(value)
 runs = [Run(spec) for spec in args.runs]
+unknown = set(peaks) - {run.name for run in runs}
+if unknown:
+    sys.exit(f'signoff schedule: --peak names no run: {", ".join(sorted(unknown))}')
 if len({run.name for run in runs}) != len(runs):
     sys.exit('signoff schedule: two runs have the same output folder name')
 waiting = list(runs)
@@ -138,8 +150,8 @@ if record:
 
 # SCHEDULE
 # The next run in the list starts when a slot is free, when every running run has begun
-# its drc, and when the memory available now holds one more peak on top of what the
-# running runs may still grow to and the reserve.
+# its drc, and when the memory available now holds its peak on top of what the running
+# runs may still grow to and the reserve. A run's peak is its own where --peak gives one.
 kind_said = ''
 idle_since = time.time()
 while waiting or running:
@@ -160,20 +172,22 @@ while waiting or running:
         idle_since = float('inf')
 
     if waiting:
-        growth = sum(max(0, args.peak_mb - run.size_mb) for run in running)
+        growth = sum(max(0, run.expected_mb - run.size_mb) for run in running)
         room = available - growth - args.reserve_mb
+        peak = waiting[0].expected_mb
         early = [run.name for run in running if run.drc_began is None]
         if len(running) >= args.slots:
             kind, reason = 'slots', f'{len(running)} runs going'
         elif early:
             kind, reason = 'front', f'{", ".join(early)} not yet in drc'
-        elif room < args.peak_mb:
-            kind, reason = 'memory', f'{room} MB free for a peak of {args.peak_mb} MB'
+        elif room < peak:
+            kind, reason = 'memory', f'{room} MB free for a peak of {peak} MB'
         else:
             run = waiting.pop(0)
             run.start()
             running.append(run)
-            say(f'{run.name}: started ({run.config}, log {run.log}), {len(running)} going, {available} MB available')
+            say(f'{run.name}: started ({run.config}, log {run.log}), {len(running)} going, {available} MB available, '
+                f'peak taken as {run.expected_mb} MB')
             kind_said = ''
             continue
         if kind != kind_said:

@@ -86,6 +86,7 @@ if {[llength $candidate_a] != 1 || [llength $candidate_b] != 1 || [llength $resu
   flow_fail "candidate and results SRAMs not found once each"
 }
 lassign [macro_size $candidate_a] east_width east_height
+lassign [macro_size $results] results_width results_height
 set east_x [expr {$core_x1 + [flow_snap [expr {$core_x2 - $::east_column - $east_width - $core_x1}] $site_width]}]
 put_macro $candidate_a $east_x $core_y1 MX
 set b_y [row_snap [expr {$core_y1 + $east_height + $::phase_band}]]
@@ -93,9 +94,66 @@ put_macro $candidate_b $east_x $b_y R0
 set results_y [expr {[row_snap [expr {$b_y + $east_height + 2 * $::macro_halo}]] + $row_height}]
 put_macro $results $east_x $results_y MX
 
-lassign [macro_size $results] results_width results_height
 if {$results_y + $results_height + $::macro_halo > [lindex $::keepout 1] && $east_x + $east_width > [lindex $::keepout 0]} {
   flow_fail "results SRAM reaches the keep-out"
+}
+
+# BAND CAPS
+# Each band's density cap covers the band beside its SRAMs. Bands that reach east also
+# take the free core east of the centre channel at the same height, up to the east
+# edge of the candidate SRAMs, around the macros (with their halo) and the keep-out.
+set ::band_caps $::bands
+if {[info exists ::band_reach_east] && $::band_reach_east} {
+  set obstacles [list $::keepout]
+  foreach inst [list $candidate_a $candidate_b $results] {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[flow_um [$box xMin]] - $::macro_halo}] [expr {[flow_um [$box yMin]] - $::macro_halo}] \
+      [expr {[flow_um [$box xMax]] + $::macro_halo}] [expr {[flow_um [$box yMax]] + $::macro_halo}]]
+  }
+  set east_limit [expr {$east_x + $east_width}]
+  set ::band_caps {}
+  foreach band $::bands {
+    lassign $band x1 y1 x2 y2
+    lappend ::band_caps $band
+    set xs [list $x2 $east_limit]
+    set ys [list $y1 $y2]
+    foreach obstacle $obstacles {
+      lassign $obstacle ox1 oy1 ox2 oy2
+      foreach x [list $ox1 $ox2] {
+        if {$x > $x2 && $x < $east_limit} {
+          lappend xs $x
+        }
+      }
+      foreach y [list $oy1 $oy2] {
+        if {$y > $y1 && $y < $y2} {
+          lappend ys $y
+        }
+      }
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+      set start ""
+      foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        set free 1
+        foreach obstacle $obstacles {
+          lassign $obstacle ox1 oy1 ox2 oy2
+          if {($xa + $xb) / 2 > $ox1 && ($xa + $xb) / 2 < $ox2 && ($ya + $yb) / 2 > $oy1 && ($ya + $yb) / 2 < $oy2} {
+            set free 0
+          }
+        }
+        if {$free && $start eq ""} {
+          set start $xa
+        } elseif {!$free && $start ne ""} {
+          lappend ::band_caps [list $start $ya $xa $yb]
+          set start ""
+        }
+      }
+      if {$start ne ""} {
+        lappend ::band_caps [list $start $ya $east_limit $yb]
+      }
+    }
+  }
 }
 
 cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo

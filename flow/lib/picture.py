@@ -10,6 +10,7 @@ UNITS = [
     (0x3b75af, "link 0", ["u_core.g_link[0]."], []),
     (0x59b6d0, "link 1", ["u_core.g_link[1]."], []),
     (0x519e3e, "link 2", ["u_core.g_link[2]."], []),
+    (0xe377c2, "link 3", ["u_core.g_link[3]."], []),
     (0xc53a32, "loop unit", ["u_core.u_loop_unit."], []),
     (0x8d69b8, "phase measurement", ["u_core.u_phase_meas."], ["u_pad_pps", "u_pad_irq"]),
     (0xef8636, "SPI, registers, MBIST", ["u_core.u_spi_slave.", "u_core.u_reg_file.", "u_core.u_mbist."],
