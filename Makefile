@@ -465,15 +465,16 @@ SIGNOFF_PEAKS = $(foreach config,$(SIGNOFF_CONFIGS),$(if $(SIGNOFF_PEAK_$(config
 SIGNOFF_SCHEDULE = python3 scripts/signoff_schedule.py --command="$(SIGNOFF_RUN)" --jobs $(SIGNOFF_JOBS) \
   --flags="$(SIGNOFF_FLAGS)" --slots $(SIGNOFF_SLOTS) --peak-mb $(SIGNOFF_PEAK_MB) --reserve-mb $(SIGNOFF_RESERVE_MB)
 
-# With the grade in the list, the stricter antenna deck runs on its GDS beside the
+# With the grade or the derivative in the list, the stricter antenna deck runs on its GDS beside the
 # sign-off runs, on ANTENNA_THREADS cores, and the target fails when it fails.
-SIGNOFF_ANTENNA = $(if $(filter xpdr_125,$(SIGNOFF_CONFIGS)),yes)
+SIGNOFF_ANTENNA = $(if $(filter xpdr_125,$(SIGNOFF_CONFIGS)),grade-antenna-strict) \
+  $(if $(filter xpdr_4link,$(SIGNOFF_CONFIGS)),derivative-antenna-strict)
 
 signoff: signoff-schedule-case $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEEDS_$(config)))
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; antenna=; \
-	if [ -n "$(SIGNOFF_ANTENNA)" ]; then \
-	  $(MAKE) grade-antenna-strict antenna-markers-case > $(SIGNOFF_OUT)/antenna_strict.log 2>&1 & antenna=$$!; \
+	if [ -n "$(strip $(SIGNOFF_ANTENNA))" ]; then \
+	  $(MAKE) $(SIGNOFF_ANTENNA) antenna-markers-case > $(SIGNOFF_OUT)/antenna_strict.log 2>&1 & antenna=$$!; \
 	  echo "signoff: stricter antenna deck started, log in $(SIGNOFF_OUT)/antenna_strict.log"; fi; \
 	$(SIGNOFF_SCHEDULE) $(SIGNOFF_PEAKS) --record $(SIGNOFF_OUT)/schedule.tsv \
 	  $(foreach config,$(SIGNOFF_CONFIGS),signoff/$(config).toml=$(SIGNOFF_OUT_$(config))) || status=1; \
@@ -562,6 +563,21 @@ signoff-scripts-xpdr_125:
 	$(MAKE) grade-mbist-enable grade-mbist-enable-case grade-held-nets-case
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
 
+# The derivative keeps its own constraints in the closure report, like the grade.
+signoff-scripts-xpdr_4link:
+	$(MAKE) scan-sim xcheck xcheck-case NETLIST=$(DERIVATIVE_FLOW)/final/$(DESIGN_TOP).v \
+	  SCAN_REPORT=$(DERIVATIVE_FLOW)/reports/scan_chains.txt SIM_BUILD=build/testsims/derivative RTL_FILES="$(DERIVATIVE_RTL)"
+	$(MAKE) ir-report IR_DIR=$(DERIVATIVE_SIGNOFF_OUT)/ir FINAL_DEF=$(DERIVATIVE_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_4link
+	$(MAKE) closure CLOSURE_BUILD=$(DERIVATIVE_BUILD) CLOSURE_SIGNOFF=$(DERIVATIVE_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_4link \
+	  CLOSURE_FLAGS="--sdc func=constraints/xpdr4link_func.sdc --sdc mbist=constraints/xpdr4link_mbist.sdc"
+	$(MAKE) scan-irq-case NETLIST=$(DERIVATIVE_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(DERIVATIVE_FLOW)/reports/scan_chains.txt \
+	  SIM_BUILD=build/testsims/derivative
+	$(MAKE) derivative-check-floorplan
+	$(MAKE) derivative-equiv derivative-irq-arrivals derivative-corner-timing derivative-timing-bar-case derivative-regions derivative-regions-case
+	$(MAKE) derivative-bench-r12 derivative-bench-case derivative-bist-enable-case
+	$(MAKE) derivative-mbist-enable derivative-mbist-enable-case derivative-held-nets-case
+	$(MAKE) irq-arrivals-case IRQ_BUILD=$(DERIVATIVE_FLOW) IRQ_SIGNOFF=$(DERIVATIVE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr4link_func.sdc
+
 # Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
 # those of commit 7bb8edf. The GDS writer stamps the time in the stream, so the GDS is
 # compared with those dates zeroed.
@@ -594,9 +610,10 @@ eco1-checksums-case: finish
 # Every view for chip integration in one folder, with a manifest of sizes and checksums.
 # The timing reports, the slack summary and the drop maps come from the last whole
 # sign-off run, which must have read this layout and these constraints, so make signoff
-# goes first. ECO 2's layout is the default; HANDOFF_LEVEL=eco1 takes release 1.1's,
-# HANDOFF_LEVEL=release10 release 1.0's and HANDOFF_LEVEL=grade the 125 MHz grade's, with
-# its views and timing at 8.0 ns.
+# goes first. ECO 2's layout is the default, and with it the derivative's views go to
+# build/handoff_4link; HANDOFF_LEVEL=eco1 takes release 1.1's,
+# HANDOFF_LEVEL=release10 release 1.0's, HANDOFF_LEVEL=grade the 125 MHz grade's, with
+# its views and timing at 8.0 ns, and HANDOFF_LEVEL=derivative the four-link derivative's.
 HANDOFF := build/handoff
 HANDOFF_LEVEL ?= eco2
 ifeq ($(HANDOFF_LEVEL),release10)
@@ -626,8 +643,15 @@ HANDOFF_VIEWS = grade-views
 HANDOFF_IR_MAKE = IR_DIR=$(GRADE_SIGNOFF_OUT)/ir FINAL_DEF=$(GRADE_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_125
 HANDOFF_IR = build/ir_125
 HANDOFF_RUN_FLAGS = --sdc func=constraints/xpdr125_func.sdc --sdc mbist=constraints/xpdr125_mbist.sdc
+else ifeq ($(HANDOFF_LEVEL),derivative)
+HANDOFF_FLOW = $(DERIVATIVE_FLOW)
+HANDOFF_SIGNOFF = $(DERIVATIVE_SIGNOFF_OUT)
+HANDOFF_VIEWS = derivative-views
+HANDOFF_IR_MAKE = IR_DIR=$(DERIVATIVE_SIGNOFF_OUT)/ir FINAL_DEF=$(DERIVATIVE_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_4link
+HANDOFF_IR = build/ir_4link
+HANDOFF_RUN_FLAGS = --sdc func=constraints/xpdr4link_func.sdc --sdc mbist=constraints/xpdr4link_mbist.sdc
 else
-$(error HANDOFF_LEVEL is eco2, eco1, release10 or grade, not $(HANDOFF_LEVEL))
+$(error HANDOFF_LEVEL is eco2, eco1, release10, grade or derivative, not $(HANDOFF_LEVEL))
 endif
 # An ECO's sign-off run also read the final DEF of the release before it, its frozen start.
 HANDOFF_RUN = python3 scripts/handoff.py --top $(DESIGN_TOP) --view-corners slow typ fast \
@@ -640,6 +664,7 @@ handoff: $(HANDOFF_VIEWS)
 	  { echo "handoff: no sign-off run in $(HANDOFF_SIGNOFF); run make signoff first"; exit 1; }
 	$(MAKE) ir-report $(HANDOFF_IR_MAKE)
 	$(HANDOFF_RUN) --flow $(HANDOFF_FLOW) --signoff $(HANDOFF_SIGNOFF) --ir $(HANDOFF_IR) --out $(HANDOFF)
+	$(if $(filter eco2,$(HANDOFF_LEVEL)),$(MAKE) handoff HANDOFF_LEVEL=derivative HANDOFF=$(HANDOFF)_4link)
 
 # The hand-off must fail on a missing timing model, and on a sign-off run that read
 # another layout (here the routed DEF of release 1.0 stands in for the final one).
@@ -1159,15 +1184,22 @@ grade-held-nets-case: grade-cts
 # deck takes a relative report path from the layout's folder, so both paths are absolute.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 3
-ANTENNA_OUT := $(GRADE_BUILD)/antenna_strict
+ANTENNA_FLOW ?= $(GRADE_FLOW)
+ANTENNA_OUT ?= $(GRADE_BUILD)/antenna_strict
 
 grade-antenna-strict: grade-finish
+	$(MAKE) antenna-strict
+
+derivative-antenna-strict: derivative-finish
+	$(MAKE) antenna-strict ANTENNA_FLOW=$(DERIVATIVE_FLOW) ANTENNA_OUT=$(DERIVATIVE_BUILD)/antenna_strict
+
+antenna-strict:
 	@mkdir -p $(ANTENNA_OUT)
 	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	@! cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_OUT)/strict.drc || { echo "grade-antenna-strict: the deck was not changed"; exit 1; }
+	@! cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_OUT)/strict.drc || { echo "antenna-strict: the deck was not changed"; exit 1; }
 	@rm -f $(ANTENNA_OUT)/antenna.lyrdb
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(GRADE_FLOW)/final/$(DESIGN_TOP).gds) -rd topcell=$(DESIGN_TOP) \
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_FLOW)/final/$(DESIGN_TOP).gds) -rd topcell=$(DESIGN_TOP) \
 	  -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_OUT)/antenna.lyrdb) > $(ANTENNA_OUT)/antenna.log 2>&1
 	python3 scripts/antenna_markers.py $(ANTENNA_OUT)/antenna.lyrdb
 
@@ -1179,7 +1211,7 @@ antenna-markers-case:
 	  { echo "antenna-markers-case: the count failed for another reason"; exit 1; }
 	@echo "antenna-markers-case: the marker rejected as it must be"
 
-.PHONY: grade-antenna-strict antenna-markers-case
+.PHONY: grade-antenna-strict derivative-antenna-strict antenna-strict antenna-markers-case
 
 # The closure report must reject a bound longer than the period inside clk on the
 # grade's layout, while the grade's 2 ns synchronizer bounds, which tighten, and the
@@ -1227,16 +1259,20 @@ grade-bist-enable-case: tables
 MBIST_BUILD ?= $(GRADE_FLOW)
 MBIST_SIGNOFF ?= $(GRADE_SIGNOFF_OUT)
 MBIST_OUT ?= build/reports/mbist_enable_125
+MBIST_SDC_FILE ?= constraints/xpdr125_mbist.sdc
+MBIST_FUNC_SDC ?= constraints/xpdr125_func.sdc
+MBIST_BOUND ?= 16.0
+MBIST_MACROS ?= 6
 MBIST_CASE := build/mbist_enable_case
 # $(1) parasitics, $(2) corner, $(3) constraints, $(4) report and log without their suffix
 MBIST_RUN = env MBIST_LAYOUT=$(MBIST_BUILD)/final/$(DESIGN_TOP).odb MBIST_SPEF=$(1) MBIST_CORNER=$(2) \
-  MBIST_SDC=$(3) MBIST_REPORT=$(4).rpt $(PNR_RUN) scripts/mbist_enable.tcl > $(4).log 2>&1
+  MBIST_SDC=$(3) MBIST_REPORT=$(4).rpt MBIST_MACROS=$(MBIST_MACROS) $(PNR_RUN) scripts/mbist_enable.tcl > $(4).log 2>&1
 
 grade-mbist-enable:
 	@mkdir -p $(MBIST_OUT)
-	@$(call MBIST_RUN,$(MBIST_SIGNOFF)/parasitics/slow_1p08V_125C.spef,slow,constraints/xpdr125_mbist.sdc,$(MBIST_OUT)/enable_slow) || \
+	@$(call MBIST_RUN,$(MBIST_SIGNOFF)/parasitics/slow_1p08V_125C.spef,slow,$(MBIST_SDC_FILE),$(MBIST_OUT)/enable_slow) || \
 	  { tail -3 $(MBIST_OUT)/enable_slow.log; exit 1; }
-	@$(call MBIST_RUN,$(MBIST_SIGNOFF)/parasitics/fast_1p32V_m40C.spef,fast,constraints/xpdr125_mbist.sdc,$(MBIST_OUT)/enable_fast) || \
+	@$(call MBIST_RUN,$(MBIST_SIGNOFF)/parasitics/fast_1p32V_m40C.spef,fast,$(MBIST_SDC_FILE),$(MBIST_OUT)/enable_fast) || \
 	  { tail -3 $(MBIST_OUT)/enable_fast.log; exit 1; }
 	@grep -h '^worst slack' $(MBIST_OUT)/enable_slow.rpt $(MBIST_OUT)/enable_fast.rpt
 	@echo "grade-mbist-enable: reports in $(MBIST_OUT)"
@@ -1245,12 +1281,12 @@ grade-mbist-enable:
 # arrival breaks.
 grade-mbist-enable-case:
 	@rm -rf $(MBIST_CASE) && mkdir -p $(MBIST_CASE)
-	@if $(call MBIST_RUN,$(MBIST_CASE)/missing.spef,slow,constraints/xpdr125_mbist.sdc,$(MBIST_CASE)/missing_spef); then \
+	@if $(call MBIST_RUN,$(MBIST_CASE)/missing.spef,slow,$(MBIST_SDC_FILE),$(MBIST_CASE)/missing_spef); then \
 	  echo "grade-mbist-enable-case: the missing parasitics passed"; exit 1; fi
 	@grep -q '^MBIST-FAIL: missing or empty: .*missing.spef' $(MBIST_CASE)/missing_spef.log || \
 	  { tail -3 $(MBIST_CASE)/missing_spef.log; echo "grade-mbist-enable-case: the run failed, but not on the parasitics"; exit 1; }
-	@sed 's/^set_max_delay 16.0 \(.*A_BIST_EN\)/set_max_delay 2.0 \1/' constraints/xpdr125_func.sdc > $(MBIST_CASE)/tight.sdc
-	@! cmp -s constraints/xpdr125_func.sdc $(MBIST_CASE)/tight.sdc || { echo "grade-mbist-enable-case: the bound was not changed"; exit 1; }
+	@sed 's/^set_max_delay $(MBIST_BOUND) \(.*A_BIST_EN\)/set_max_delay 2.0 \1/' $(MBIST_FUNC_SDC) > $(MBIST_CASE)/tight.sdc
+	@! cmp -s $(MBIST_FUNC_SDC) $(MBIST_CASE)/tight.sdc || { echo "grade-mbist-enable-case: the bound was not changed"; exit 1; }
 	@if $(call MBIST_RUN,$(MBIST_SIGNOFF)/parasitics/slow_1p08V_125C.spef,slow,$(MBIST_CASE)/tight.sdc,$(MBIST_CASE)/tight); then \
 	  echo "grade-mbist-enable-case: the 2 ns bound passed"; exit 1; fi
 	@grep -q '^MBIST-FAIL: the enable misses its bound' $(MBIST_CASE)/tight.log || \
@@ -1304,3 +1340,117 @@ derivative-front: derivative-source tables
 # Constraints and modes on the derivative's placed design, before the clock tree.
 derivative-early: derivative-place
 	signoff run $(DERIVATIVE_CONFIG) --early $(DERIVATIVE_FLOW)/place.def --out $(SIGNOFF_OUT)/derivative_early
+
+# The flow's setup bar on the derivative's placement, its repair of held nets, and the
+# corner timing of its final layout against its sign-off run.
+derivative-timing-bar-case: derivative-place
+	@rm -rf $(DERIVATIVE_BUILD)/timing_bar_case && mkdir -p $(DERIVATIVE_BUILD)/timing_bar_case
+	@if env BUILD_DIR=$(CURDIR)/$(DERIVATIVE_BUILD)/timing_bar_case FLOW_DESIGN=flow/xpdr4link CASE_DB=$(DERIVATIVE_FLOW)/place.odb \
+	    $(PNR_RUN) tests/cases/timing_bar.tcl > $(DERIVATIVE_BUILD)/timing_bar_case/case.log 2>&1; then \
+	  echo "derivative-timing-bar-case: the placement under the bar passed"; exit 1; fi
+	@grep -q '^FLOW-FAIL: timing_bar: worst setup .* against 4.348 ns' $(DERIVATIVE_BUILD)/timing_bar_case/case.log || \
+	  { tail -5 $(DERIVATIVE_BUILD)/timing_bar_case/case.log; echo "derivative-timing-bar-case: the stage failed, but not on the bar"; exit 1; }
+	@grep '^FLOW-FAIL' $(DERIVATIVE_BUILD)/timing_bar_case/case.log
+	@echo "derivative-timing-bar-case: the placement under the bar stopped as it must"
+
+derivative-held-nets-case: derivative-cts
+	@rm -rf $(DERIVATIVE_BUILD)/held_nets_case && mkdir -p $(DERIVATIVE_BUILD)/held_nets_case
+	@grep -v '^set_case_analysis' constraints/xpdr4link_func.sdc > $(DERIVATIVE_BUILD)/held_nets_case/no_case.sdc
+	@! cmp -s constraints/xpdr4link_func.sdc $(DERIVATIVE_BUILD)/held_nets_case/no_case.sdc || \
+	  { echo "derivative-held-nets-case: the constraints were not changed"; exit 1; }
+	@if env BUILD_DIR=$(CURDIR)/$(DERIVATIVE_BUILD)/held_nets_case FLOW_DESIGN=flow/xpdr4link CASE_DB=$(DERIVATIVE_FLOW)/cts.odb \
+	    CASE_SDC=$(DERIVATIVE_BUILD)/held_nets_case/no_case.sdc \
+	    $(PNR_RUN) tests/cases/held_nets.tcl > $(DERIVATIVE_BUILD)/held_nets_case/case.log 2>&1; then \
+	  echo "derivative-held-nets-case: the repair without held nets passed"; exit 1; fi
+	@grep -q '^FLOW-FAIL: held nets: no mode sets case analysis' $(DERIVATIVE_BUILD)/held_nets_case/case.log || \
+	  { tail -5 $(DERIVATIVE_BUILD)/held_nets_case/case.log; echo "derivative-held-nets-case: the run failed, but not on the held nets"; exit 1; }
+	@echo "derivative-held-nets-case: the repair refused as it must"
+
+derivative-corner-timing:
+	$(MAKE) corner-timing CORNER_LAYOUT=$(DERIVATIVE_BUILD) CORNER_SIGNOFF=$(DERIVATIVE_SIGNOFF_OUT) \
+	  CORNER_CAUSES=$(DERIVATIVE)/corner_causes.tsv CORNER_OUT=build/reports/corner_timing_4link \
+	  CORNER_FLAGS="--sdc func=constraints/xpdr4link_func.sdc --sdc mbist=constraints/xpdr4link_mbist.sdc"
+
+derivative-irq-arrivals:
+	$(MAKE) irq-arrivals IRQ_BUILD=$(DERIVATIVE_FLOW) IRQ_SIGNOFF=$(DERIVATIVE_SIGNOFF_OUT) \
+	  IRQ_SDC=constraints/xpdr4link_func.sdc IRQ_OUT=build/reports/irq_4link
+
+# The arrival of MBIST's enable at the seven A_BIST_EN pins of the derivative's layout
+# against its 17.39 ns bound, and the same two bad cases as the grade's.
+DERIVATIVE_MBIST_VARS = MBIST_BUILD=$(DERIVATIVE_FLOW) MBIST_SIGNOFF=$(DERIVATIVE_SIGNOFF_OUT) \
+  MBIST_OUT=build/reports/mbist_enable_4link MBIST_SDC_FILE=constraints/xpdr4link_mbist.sdc \
+  MBIST_FUNC_SDC=constraints/xpdr4link_func.sdc MBIST_BOUND=17.39 MBIST_MACROS=7
+
+derivative-mbist-enable derivative-mbist-enable-case:
+	$(MAKE) $(patsubst derivative-%,grade-%,$@) $(DERIVATIVE_MBIST_VARS)
+
+# The derivative's RTL with LEAVE cut to one cycle: the mbist run must stop on the
+# enable assertion.
+DERIVATIVE_BIST_CASE := $(DERIVATIVE_BUILD)/bist_enable_case
+DERIVATIVE_BIST_CASE_OUT := $(SIGNOFF_OUT)/derivative_bist_enable_case
+
+derivative-bist-enable-case: tables
+	@python3 scripts/eco_source.py --out $(DERIVATIVE_BIST_CASE) $(DERIVATIVE_PATCHES) $(GRADE_BIST_CASE_PATCH)
+	@if signoff run $(DERIVATIVE_CONFIG) -D source=$(DERIVATIVE_BIST_CASE) --only bench -j 3 --out $(DERIVATIVE_BIST_CASE_OUT) \
+	    > $(DERIVATIVE_BUILD)/bist_enable_case.log 2>&1; then \
+	  echo "derivative-bist-enable-case: the short LEAVE passed the bench"; exit 1; fi
+	@grep -q 'Assertion failed.*MBIST enable changed within two cycles of a macro access' \
+	    $(DERIVATIVE_BIST_CASE_OUT)/bench/run.test=mbist.log || \
+	  { tail -5 $(DERIVATIVE_BUILD)/bist_enable_case.log; \
+	    echo "derivative-bist-enable-case: the bench failed, but not on the enable assertion in the mbist run"; exit 1; }
+	@echo "derivative-bist-enable-case: the short LEAVE stopped on the enable assertion, as it must"
+
+# The derivative's bench patch must pass all twelve runs on release 1.2's sources at three
+# links, and release 1.1's RTL must still fail it.
+DERIVATIVE_BENCH := $(DERIVATIVE_BUILD)/bench
+
+derivative-bench-r12: tables
+	@mkdir -p $(DERIVATIVE_BENCH)
+	@python3 scripts/eco_source.py --out $(DERIVATIVE_BENCH)/src12 $(ECO2_PATCHES) $(DERIVATIVE)/bench.patch
+	signoff run $(ECO2_CONFIG) -D source=$(DERIVATIVE_BENCH)/src12 --only bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/derivative_bench12 > $(DERIVATIVE_BENCH)/bench12.log 2>&1 || { tail -5 $(DERIVATIVE_BENCH)/bench12.log; exit 1; }
+	@echo "derivative-bench-r12: the derivative's bench passes on release 1.2's sources at three links"
+
+derivative-bench-case: tables
+	@mkdir -p $(DERIVATIVE_BENCH)
+	@python3 scripts/eco_source.py --out $(DERIVATIVE_BENCH)/src11 $(ECO_PATCHES) $(ECO2)/bench.patch $(DERIVATIVE)/bench.patch
+	@if signoff run $(ECO2_CONFIG) -D source=$(DERIVATIVE_BENCH)/src11 --only bench -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/derivative_bench_case > $(DERIVATIVE_BENCH)/case11.log 2>&1; then \
+	  echo "derivative-bench-case: the derivative's bench passed on release 1.1's RTL"; exit 1; fi
+	@grep -q 'FAIL.*bench' $(DERIVATIVE_BENCH)/case11.log || \
+	  { echo "derivative-bench-case: the run failed, but not in the bench"; exit 1; }
+	@echo "derivative-bench-case: release 1.1's RTL fails the derivative's bench, as it must"
+
+.PHONY: derivative-timing-bar-case derivative-held-nets-case derivative-corner-timing derivative-irq-arrivals \
+  derivative-mbist-enable derivative-mbist-enable-case derivative-bist-enable-case derivative-bench-r12 derivative-bench-case
+
+# Placed utilization of each link band, its caps east of the SRAMs included, and the
+# share of each link's registers in its own band. The case holds the bands to a cap 30
+# points lower, which they must break.
+REGION_RUN = REGION_DEF=$(DERIVATIVE_FLOW)/place.def REGION_LEFS="$(KIT_LEFS)" \
+  openroad -no_splash -exit scripts/region_utilization.tcl
+
+derivative-regions: derivative-place
+	@mkdir -p build/reports
+	@env REGION_REPORT=build/reports/regions_4link.txt REGION_SLACK=2 $(REGION_RUN) > build/reports/regions_4link.log 2>&1 || \
+	  { tail -5 build/reports/regions_4link.log; exit 1; }
+	@cat build/reports/regions_4link.txt
+
+derivative-regions-case: derivative-place
+	@mkdir -p build/reports
+	@if env REGION_REPORT=build/reports/regions_case.txt REGION_SLACK=-30 $(REGION_RUN) > build/reports/regions_case.log 2>&1; then \
+	  echo "derivative-regions-case: the bands passed a cap of 34%"; exit 1; fi
+	@grep -q '^REGION-FAIL: 2 bands over their cap' build/reports/regions_case.log || \
+	  { tail -3 build/reports/regions_case.log; echo "derivative-regions-case: the check failed, but not on both bands"; exit 1; }
+	@echo "derivative-regions-case: both bands rejected as they must be"
+
+.PHONY: derivative-regions derivative-regions-case
+
+# The derivative's final layout, which the README shows.
+picture-derivative: derivative-finish
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(DERIVATIVE_FLOW)/final/$(DESIGN_TOP).def \
+	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_final_4link.png \
+	  openroad -no_splash -exit flow/lib/picture.tcl
+
+.PHONY: picture-derivative

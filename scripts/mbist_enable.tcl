@@ -18,7 +18,7 @@ proc enable_file {path} {
 
 set corner $::env(MBIST_CORNER)
 set report $::env(MBIST_REPORT)
-set macros 6                          ;# SRAMs with a BIST port
+set macros [expr {[info exists ::env(MBIST_MACROS)] ? $::env(MBIST_MACROS) : 6}]   ;# SRAMs with a BIST port
 set_thread_count 1
 
 # LIBRARIES
