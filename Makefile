@@ -445,13 +445,13 @@ SIGNOFF_OUT_xpdr_4link = $(DERIVATIVE_SIGNOFF_OUT)
 # side by side needed about 64 GB in run H (48 GB resident and 16 GB of swap), while two
 # ran without swap in run G. So at most two runs go at once, and the next one starts only
 # when every running run's drc has begun, so that no two runs begin their DRC together,
-# and when the memory available holds 21 GB on top of what the running runs may still
+# and when the memory available holds its peak on top of what the running runs may still
 # grow to and 2 GB for other jobs. A higher SIGNOFF_JOBS runs more decks at once and
-# needs a higher SIGNOFF_PEAK_MB.
+# needs higher peaks.
 # Each configuration has its own peak, the most that its run held in run K (or, for the
-# derivative, in its own runs) with about 5% on top, and SIGNOFF_PEAK_MB stands for any
-# other. Two three-link runs fit side by side; the derivative's run, with a three-link
-# one beside it, would not, so it runs alone.
+# derivative, in its run L, 24.2 GB) with about 5% on top, and SIGNOFF_PEAK_MB stands for
+# any other. Two three-link runs fit side by side on 47.5 GB; the derivative's run with a
+# three-link one beside it would need 48.5 GB, so it runs alone.
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_PEAK_MB ?= 24000
 SIGNOFF_RESERVE_MB ?= 2000
@@ -459,7 +459,7 @@ SIGNOFF_PEAK_xpdr := 21000
 SIGNOFF_PEAK_xpdr_eco1 := 23500
 SIGNOFF_PEAK_xpdr_eco2 := 23500
 SIGNOFF_PEAK_xpdr_125 := 20000
-SIGNOFF_PEAK_xpdr_4link := 30000
+SIGNOFF_PEAK_xpdr_4link := 25500
 SIGNOFF_PEAKS = $(foreach config,$(SIGNOFF_CONFIGS),$(if $(SIGNOFF_PEAK_$(config)),\
   --peak $(notdir $(SIGNOFF_OUT_$(config)))=$(SIGNOFF_PEAK_$(config))))
 SIGNOFF_SCHEDULE = python3 scripts/signoff_schedule.py --command="$(SIGNOFF_RUN)" --jobs $(SIGNOFF_JOBS) \

@@ -774,9 +774,11 @@ last sample of a period.
        beside two SRAMs is 784 by about 600 um, which holds about 301,000 um2 at the 64%
        cap.
      - medium
-     - No change to the cap. About 140,000 um2 of each pair's logic is placed east of its
-       band, as link 2's correlators were in release 1.x, and the picture must show where.
-     - The placed utilization of each region and the layout picture.
+     - The bands reach east past the centre channel, up to the east edge of the candidate
+       SRAMs and around them and the keep-out, and the 64% cap covers the whole of each
+       band. Placed, band 0 holds 41.6% and band 1 42.3% of its free area, and 26% to 63%
+       of each link's registers lie in its own band; the rest lie between the bands.
+     - ``make derivative-regions`` and its bad case, and the layout picture.
    * - D5
      - Workload. At four links the run takes about 49,830 cycles (49,825 in the
        derivative's CI run), which leaves less than 200 cycles below the goal of 49,999.
@@ -797,14 +799,17 @@ last sample of a period.
        ends 6,204 cycles after its epoch, after the third epoch at 6,036. The pin matched
        the model in all 324,826 judged cycles, so the RTL is not at fault.
      - high
-     - The locked bench stays. As for the grade (G14), the derivative carries a bench patch
-       of its own that changes ``irq_sources`` alone (``derivative/bench.patch``, which
-       ``DERIVATIVE_PATCHES`` already takes). With ``IRQ_PERIOD`` at 800 samples (2,300
-       cycles) the run passes on the derivative's RTL, with 329,139 cycles judged and none
-       missed (scratch copy). MBIST's freeze with a drain grows to 6,205 cycles (54.0 us),
-       and the integration notes should give that figure.
-     - ``+test=irq_sources`` in ``make derivative-ci`` and sign-off ``bench``. No test yet
-       shows that the patched run still passes release 1.2 at three links.
+     - The locked bench stays. As for the grade (G14), the derivative's bench patch
+       (``derivative/bench.patch``) changes the schedule of ``irq_sources`` alone. The
+       ``IRQ_CLEAR`` lands at the earlier of *P* + 1,000 and 100 cycles before the next
+       epoch, and the W1C 600 cycles before it. A drained MBIST that ends after the awaited
+       epoch waits one epoch more. In each of the two MBIST loops ``adc_clk`` is held low
+       once for about 2.35 us after an epoch, so that the MBIST start falls clear of a
+       pass. Every write, read and check stays. None of the three changes acts at three
+       links.
+     - ``+test=irq_sources`` in sign-off ``bench`` (all twelve runs pass), ``make
+       derivative-bench-r12`` (release 1.2's sources at three links pass) and ``make
+       derivative-bench-case`` (release 1.1's RTL fails).
    * - D7
      - ``mbist_faults`` never plants a fault in link 3's dump SRAM. Its four runs fault
        macros 0, 1 and 2; 0, 4 and 5; 1, 4 and 6; and 2, 5 and 6 (``MBIST_STATUS`` 0x0701,
@@ -813,10 +818,9 @@ last sample of a period.
        (``mbist.sv`` line 192). Four runs of three faults hold 12 faults, fewer than two
        for each of seven macros.
      - medium
-     - The derivative's bench patch adds a fifth run, so that each of the seven macros is
-       faulty in two runs and some run faults the first of any two macros and not the
-       second. The specification's count of planted faults changes with it.
-     - No test yet.
+     - None in release 3.0. A fifth ``mbist_faults`` run that faults each of the seven
+       macros in two runs would close it.
+     - No test yet. Listed as a weakness of the derivative's bench.
    * - D8
      - A host access to the results SRAM can wait three cycles, not two. For link *k* from
        1 to ``NUM_LINKS`` - 2, with *t* its first candidate read, the unit writes in
@@ -839,11 +843,11 @@ last sample of a period.
        longest at four links, out to link 3's SRAM in the north-west. The grade's 16 ns
        (G8) has the same gap.
      - low
-     - Bound the net to one period (8.695 ns). The change then falls in the first idle
-       cycle, and the second one is the free cycle after it. Release 1.2's layout took
-       6.63 ns (G8).
-     - Sign-off ``slack`` on the bound once it is one period. Until then no test covers
-       it: the assertion checks cycles at the flop, not at the pin.
+     - The constraints keep the two-period bound of G8. On the derivative's layout the
+       latest arrival at the seven pins is 7.19 ns at the slow corner (slack 10.204 ns
+       against 17.39 ns), inside one period, so this layout also meets the tighter bound.
+     - ``make derivative-mbist-enable``, which reports each pin's arrival. No check holds
+       the arrival to one period.
    * - D10
      - The documents describe three links. For a host written from them, link 3's page
        reads zero (interface, "link 3 in this chip"). Candidate SRAM B holds link 2 alone,
