@@ -449,9 +449,9 @@ SIGNOFF_OUT_xpdr_4link = $(DERIVATIVE_SIGNOFF_OUT)
 # grow to and 2 GB for other jobs. A higher SIGNOFF_JOBS runs more decks at once and
 # needs higher peaks.
 # Each configuration has its own peak, the most that its run held in run K (or, for the
-# derivative, in its run L, 24.2 GB) with about 5% on top, and SIGNOFF_PEAK_MB stands for
+# derivative, in its run M, 25.9 GB) with about 5% on top, and SIGNOFF_PEAK_MB stands for
 # any other. Two three-link runs fit side by side on 47.5 GB; the derivative's run with a
-# three-link one beside it would need 48.5 GB, so it runs alone.
+# three-link one beside it would need 50.2 GB, so it runs alone.
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_PEAK_MB ?= 24000
 SIGNOFF_RESERVE_MB ?= 2000
@@ -459,7 +459,7 @@ SIGNOFF_PEAK_xpdr := 21000
 SIGNOFF_PEAK_xpdr_eco1 := 23500
 SIGNOFF_PEAK_xpdr_eco2 := 23500
 SIGNOFF_PEAK_xpdr_125 := 20000
-SIGNOFF_PEAK_xpdr_4link := 25500
+SIGNOFF_PEAK_xpdr_4link := 27200
 SIGNOFF_PEAKS = $(foreach config,$(SIGNOFF_CONFIGS),$(if $(SIGNOFF_PEAK_$(config)),\
   --peak $(notdir $(SIGNOFF_OUT_$(config)))=$(SIGNOFF_PEAK_$(config))))
 SIGNOFF_SCHEDULE = python3 scripts/signoff_schedule.py --command="$(SIGNOFF_RUN)" --jobs $(SIGNOFF_JOBS) \
@@ -1454,3 +1454,11 @@ picture-derivative: derivative-finish
 	  openroad -no_splash -exit flow/lib/picture.tcl
 
 .PHONY: picture-derivative
+
+# The derivative's placed layout with each unit in its own colour, for its bands.
+derivative-picture-placed: derivative-place
+	@mkdir -p doc/img
+	klayout -zz -r flow/lib/picture.py -rd def_file=$(DERIVATIVE_FLOW)/place.def -rd lefs="$(KIT_LEFS)" \
+	  -rd image_width=900 -rd out=doc/img/layout_placed_4link.png
+
+.PHONY: derivative-picture-placed

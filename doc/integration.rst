@@ -6,7 +6,7 @@ test program. These notes give what they must provide and what they can rely on.
 registers and formats are in the Molfetta-XPDR interface, and behaviour is in the
 Molfetta-XPDR specification.
 
-Four releases exist. Release 1.0 is the layout of sign-off run F, which ``make signoff``
+Five releases exist. Release 1.0 is the layout of sign-off run F, which ``make signoff``
 made from a clean checkout of commit 7bb8edf (run record "Closure", section Whole
 sign-off, run F). Release 1.1 is ECO 1 on that layout (run record "ECO 1"): an epoch
 sample that is not scored is no longer latched, two hold paths gain margin, and 40
@@ -18,6 +18,9 @@ removed or moved, and release 1.1's base layers, Metal5, TopMetal1 and TopMetal2
 reused unchanged. All three releases rebuild from the same checkout (Release 1.2).
 Release 2.0 is the 125 MHz grade, release 1.2's function laid out anew with ``clk`` at
 8.0 ns (125 MHz grade (release 2.0) below); it rebuilds from the same checkout too.
+Release 3.0 is the four-link derivative, release 1.2's function with ``NUM_LINKS`` at 4
+and seven SRAM macros, laid out anew at 115 MHz on a larger die (Four-link derivative
+(release 3.0) below), and it too rebuilds from the same checkout.
 Figures marked *run F* come from release 1.0's run, and figures marked *run D* from the
 run before it (commit a8b4a30), whose RTL, pad ring, die, placement and scan chains
 equal run F's.
@@ -163,6 +166,217 @@ for 8.695 ns and fails at 8.0 ns on its own schedule, with ``irq`` matching the 
 in every judged cycle (design review, 125 MHz grade, G14). The grade's bench patch
 places those writes in time, and with it all twelve runs pass at 8.0 ns (sign-off run
 K). A host that plans its own SPI traffic in ``clk`` cycles should do the same.
+
+Four-link derivative (release 3.0)
+----------------------------------
+
+Release 3.0 is release 1.2's function, ECO 1 and ECO 2 included, with ``NUM_LINKS`` at 4
+and ``clk`` at 115 MHz (8.695 ns), laid out anew from synthesis on a larger die. It holds
+seven SRAM macros: a 512x64 dump SRAM for each of the four links, candidate SRAM A for
+links 0 and 1, candidate SRAM B for links 2 and 3, and the 256x64 results SRAM. Its
+sources are release 1.2's with the derivative's patches applied, which
+``make derivative-source`` writes to ``build/derivative/src``. Its GDS, LEF, netlist and
+timing models are its own, and ``make handoff`` also gathers them into
+``build/handoff_4link`` (``HANDOFF_LEVEL=derivative``). Pins, pad cells, clocks, board
+budgets, the SPI frame and the result format are release 1.2's, so the board and the test
+program change only where this section says. ``ID`` still reads 0x5850_4452, and software
+tells the derivative by ``LINK_COUNT``, which reads 4. Figures marked *run L* come from
+the derivative's pre-run and those marked *run M* from its whole sign-off run, both on
+the same layout (run record "Release 3.0 run").
+
+Die and pads. The core is 2014.08 x 2014.74 um and the die 2734.08 x 2740.50 um
+(7.49 mm2), against a core of 1833.60 x 1833.30 um and a die of 2553.60 x 2559.06 um in
+release 1.x. The ring holds the same 70 pad cells in the same order and orientation on
+each edge, with seal ring and fill, and the pads are again spread evenly along each edge.
+The bond pad pitch is 116 or 117 um on the west and east edges and 123 or 124 um on the
+south and north edges, where release 1.x has 106 or 107 um and 112 or 113 um. The bond
+pads' centres lie 105 um inside the west and south edges, at x = 2629 um on the east edge
+and at y = 2635 um on the north edge. Along each edge they lie as below, in um from the
+die's lower-left corner (final DEF). The pad at each position is that of the pad table
+(Pads), so the supply table holds as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - west, top to bottom (y)
+     - south, west to east (x)
+     - east, bottom to top (y)
+     - north, east to west (x)
+   * - 1
+     - 2362
+     - 382
+     - 378
+     - 2352
+   * - 2
+     - 2245
+     - 505
+     - 495
+     - 2229
+   * - 3
+     - 2129
+     - 628
+     - 612
+     - 2106
+   * - 4
+     - 2012
+     - 751
+     - 728
+     - 1983
+   * - 5
+     - 1895
+     - 874
+     - 845
+     - 1860
+   * - 6
+     - 1779
+     - 997
+     - 962
+     - 1737
+   * - 7
+     - 1662
+     - 1121
+     - 1079
+     - 1613
+   * - 8
+     - 1545
+     - 1244
+     - 1195
+     - 1490
+   * - 9
+     - 1429
+     - 1367
+     - 1312
+     - 1367
+   * - 10
+     - 1312
+     - 1490
+     - 1429
+     - 1244
+   * - 11
+     - 1195
+     - 1613
+     - 1545
+     - 1121
+   * - 12
+     - 1079
+     - 1737
+     - 1662
+     - 997
+   * - 13
+     - 962
+     - 1860
+     - 1779
+     - 874
+   * - 14
+     - 845
+     - 1983
+     - 1895
+     - 751
+   * - 15
+     - 728
+     - 2106
+     - 2012
+     - 628
+   * - 16
+     - 612
+     - 2229
+     - 2129
+     - 505
+   * - 17
+     - 495
+     - 2352
+     - 2245
+     - 382
+   * - 18
+     - 378
+     -
+     - 2362
+     -
+
+Link 3. The fourth link's registers, which read zero and ignore writes at three links
+(interface, Chip registers), are live: its page at 0x01C0, its dump window at 0x1C00,
+``CTRL`` bit 7 (its soft reset), ``STATUS`` bit 3 (its ``link_busy``) and
+``MBIST_STATUS`` bit 11. They behave as those of links 0 to 2, and ``RETURN_CTRL`` can
+select link 3 as the return link.
+
+Candidates and results. Candidate SRAM A holds links 0 and 1 as before. Candidate SRAM B
+holds link 2 at words 0 to 255 and link 3 at words 256 to 511, so link 3's candidates are
+written at 0x2600 to 0x27FF. A pass scores the four links back to back at 256 cycles
+each after the 48-cycle fill, so it ends 1,075 cycles after its epoch sample
+(48 + 4 x 256 + 3) where three links take 819. Host access to the candidate SRAMs is
+refused up to the pass's last candidate read, 256 cycles later than at three links. Each
+pass writes 16 result words, four per link, so the 256-word results ring holds exactly 16
+epochs, and after a measurement reset ``RESULT_PTR`` reads 16 times ``EPOCH_COUNT``,
+modulo 256.
+
+Durations at 115 MHz, counted in ``clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 3.0
+   * - pass per epoch, from the epoch sample to its last cycle
+     - 819 cycles, 7.12 us, 285 samples
+     - 1,075 cycles, 9.35 us, 374 samples
+   * - pass against the shortest epoch (2,048 samples)
+     - 13.9%
+     - 18.3%
+   * - MBIST freeze with a pass to finish first, at most
+     - 5,949 cycles, 51.7 us
+     - 6,205 cycles, 54.0 us
+
+MBIST. March C- runs on all seven macros in parallel, so a run still takes 5,120 cycles
+(44.5 us) and the freeze 5,130 cycles when no pass runs. A start during a pass waits for
+the pass to drain first, which lengthens the freeze as the table gives. Every macro is
+zero after a run, and a passing run still reads 0x0000_0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MBIST_STATUS`` bit
+     - fail of
+   * - 8, 9, 10, 11
+     - dump SRAM of link 0, 1, 2, 3
+   * - 12
+     - candidate SRAM A (links 0 and 1)
+   * - 13
+     - candidate SRAM B (links 2 and 3)
+   * - 14
+     - results SRAM
+
+The bench's ``mbist_faults`` run still plants faults in four runs of three macros each
+(``MBIST_STATUS`` 0x0701, 0x3101, 0x5201 and 0x6401 in run L) and never in link 3's dump
+SRAM, so no run has shown bit 11 set by a fault.
+
+Power. On the power-virus workload the derivative draws 39.06 mW, 10.22 mW of it in the
+clock (run M), against 34.88 mW for release 1.2 (run H). The drop at 1.25 times that
+power is at most 0.338% on VDD and 0.393% on VSS (``make ir-report``, run M).
+
+Workload. The bench's ``workload`` run takes 49,825 ``clk`` cycles at four links (run L),
+against the goal of 49,999 and release 1.2's 44,840. The fourth link's setup burst is the
+only frame it adds.
+
+Bench. The locked bench's ``irq_sources`` run places its clearing writes and MBIST starts
+for an 819-cycle pass. The derivative's bench patch moves them clear of the longer pass,
+and with it all twelve runs pass at four links (run L). A host that plans its SPI traffic
+in ``clk`` cycles from a pass must allow for the longer pass.
+
+Test. Scan shift keeps the 20 chains, their clocks and their scan pins, but their
+lengths are new. Chains 0 to 17 hold 666 or 667 flops, chain 18 holds 433 and chain 19
+holds 91, 12,518 in all, so a full load takes 667 shift cycles on ``clk``. Take the
+chain table from ``test/scan_chains.txt`` of the derivative's hand-off. ``irq`` in shift
+follows its source flops as in release 1.2 (see Scan), at their places in the new
+chains.
+
+Spare cells. The derivative has 40 spare sets, each with a reset flop
+(``sg13g2_dfrbpq_1``) beside the six gates, as in the 125 MHz grade.
+
+Keep-out. The north-east keep-out is again a sixth of the core width on a side, rounded
+up to whole rows. It spans x = 2037.66 to 2374.08 um and y = 2041.20 to 2377.62 um,
+336.42 um on a side, and meets the core's north and east edges (final DEF).
 
 Hand-off views
 --------------
