@@ -4,6 +4,8 @@ Release history
 Releases 1.0 to 1.2 share one layout with ``clk`` at 115 MHz (8.695 ns). Release 1.0 was
 laid out from the RTL frozen at commit 43e41e4, and releases 1.1 and 1.2 are ECOs on its
 database. Release 2.0 is the 125 MHz grade, the same function laid out anew at 8.0 ns.
+Release 3.0 is the four-link derivative, release 1.2's function with four links and seven
+SRAM macros at 115 MHz, laid out anew on a larger die.
 No release is signed off, because the ``signoff`` command counts only SIGNOFF PASS and
 every configuration has at least the ``spi_miso`` item open.
 
@@ -24,6 +26,39 @@ beyond 10 pF (run record "Closure").
 
 A release lets no row stay open, so every release run so far has ended SIGNOFF FAIL on
 this item.
+
+Release 3.0, the four-link derivative
+-------------------------------------
+
+Release 3.0 (``xpdr_4link``) has release 1.2's function with ``NUM_LINKS`` at 4, so it
+tracks four partners and holds seven SRAM macros (run record "Release 3.0 run"). It runs
+at 115 MHz with release 1.2's modes, clocks, budgets and pad order, on a die of 2734.08 x
+2740.50 um (7.49 mm2) sized for 53% at its first synthesis.
+
+* Its sources are release 1.2's with ``NUM_LINKS`` at 4 and the assertion on the MBIST
+  enable (``derivative/rtl.patch``). The design review of the derivative found no RTL
+  fault (design review, Four-link derivative).
+* The link bands reach east past the centre channel, around the candidate and results
+  SRAMs, under the same 64% cap, because a band beside its SRAMs cannot hold its links.
+* The flow is the grade's: corner repair after routing, a 0.1 ns setup margin, timing
+  bars, 40 spare sets before routing and the held-net repair. The net from MBIST's
+  enable to the seven ``A_BIST_EN`` pins is bounded to two periods (17.39 ns).
+* Its bench patch (``derivative/bench.patch``) moves the planned writes of
+  ``irq_sources``, made for a three-link pass, clear of the longer four-link pass (D6).
+
+Sign-off run M was one whole ``make signoff SIGNOFF_CONFIGS=xpdr_4link
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit df8e3bf beside the project's own.
+It ended with exit status 0 after 1 hour 18 minutes, with every project script, case,
+the stricter antenna deck and the four earlier releases' checksums inside it (run record
+"Release 3.0 run"). The derivative's run ended::
+
+    SIGNOFF OPEN xpdr_4link (not signed off): 28 passed; open: electrical; not applicable: frozen,
+                 rebuilt, levels, faults, record
+
+``electrical`` is open on the ``spi_miso`` ``tool:`` row alone. Setup is +0.616 ns and
+hold +0.122 ns, the virus power 39.06 mW, and the drop at 1.25 times it 0.338% on VDD and
+0.393% on VSS. The release run on run M's build ended SIGNOFF FAIL
+on that row alone, with 29 checks passed and ``record`` holding 20 of 20 figures.
 
 Release 2.0, the 125 MHz grade
 ------------------------------
@@ -261,21 +296,29 @@ with its bad cases. The ECOs and the grade are covered as follows.
 * 125 MHz grade: it applies the grade's patches to a copy, the bench patch among them,
   runs the sign-off command on its lock, design and bench at 8.0 ns (``make grade-ci``),
   and shows the grade's bench failing on release 1.1's RTL (``make grade-bench-case``).
-* It shows the sign-off scheduler rejecting failed runs (``make
-  signoff-schedule-case``).
+* Four-link derivative: it runs the sign-off command on the derivative's lock, design and
+  bench at four links (``make derivative-ci``), the floorplan check on its placed design
+  (``make derivative-check-floorplan``) and the early sign-off checks on it (``make
+  derivative-early``).
+* It shows the sign-off scheduler rejecting failed runs and a run with no memory for its
+  own peak (``make signoff-schedule-case``).
 
-From a clean checkout with an empty HOME, CI took 9 minutes 54 seconds at commit 5557c9a,
-beside the grade's release run (run record "Release 2.0 run"); 15 minutes at a126a2e on
+From a clean checkout with an empty HOME, CI took 13 minutes 44 seconds at commit
+df8e3bf, beside sign-off run M (run record "Release 3.0 run"); 9 minutes 54 seconds at
+5557c9a, beside the grade's release run; 15 minutes at a126a2e on
 an earlier machine.
 
 ``make signoff`` builds the layout of each configuration in ``SIGNOFF_CONFIGS``. These
 are release 1.0 to its GDS and hand-off views, ECO 1 on top of it, ECO 2 on top of that,
-and the 125 MHz grade (``make eco1-finish``, ``eco2-finish`` and ``grade-finish``, with
-their views and synthesis). ``scripts/signoff_schedule.py`` then starts one sign-off
-run for each on five cores, at most two at a time. The next run starts once every
-running run has begun its DRC and the memory available holds the 21 GB that one run
-needs at its peak (three runs side by side needed about 64 GB in run H). The target
-fails unless every run ends in SIGNOFF PASS or SIGNOFF OPEN.
+the 125 MHz grade and the four-link derivative (``make eco1-finish``, ``eco2-finish``,
+``grade-finish`` and ``derivative-finish``, with their views and synthesis). The
+default set is all five. ``scripts/signoff_schedule.py`` then starts one sign-off run
+for each on five cores, at most two at a time. The next run starts once every running
+run has begun its DRC and the memory available holds that configuration's own peak
+(``SIGNOFF_PEAK_<level>``, from runs K and L with about 5% on top) beside what the
+running runs may still grow to. Two three-link runs fit side by side, and the
+derivative's run (25.9 GB in run M) runs alone. The target fails unless every run ends
+in SIGNOFF PASS or SIGNOFF OPEN.
 
 The project's own scripts then run on each layout with their bad cases:
 
@@ -286,23 +329,28 @@ The project's own scripts then run on each layout with their bad cases:
 * the equivalence of each ECO's netlist with its patched RTL (``make eco1-equiv`` and
   ``eco2-equiv``)
 * the checksums of release 1.0 against commit 7bb8edf, of release 1.1 against commit
-  a32820b and of release 1.2 against commit e10c36c (``make eco1-checksums``,
-  ``eco2-checksums`` and ``release12-checksums``)
+  a32820b, of release 1.2 against commit e10c36c and of release 2.0 against commit
+  c2344c3 (``make eco1-checksums``, ``eco2-checksums``, ``release12-checksums`` and
+  ``release20-checksums``), each with a bad case
 * the splice's bad case (``make eco2-splice-case``) and the pad loads
 
-With the grade in the list, the stricter antenna deck runs on the grade's GDS beside the
-sign-off runs, and the grade's scripts add its equivalence, irq arrivals, corner timing,
-bench schedule, MBIST enable and their cases.
+With the grade or the derivative in the list, the stricter antenna deck runs on its GDS
+beside the sign-off runs, and each one's scripts add its equivalence, irq arrivals,
+corner timing, bench schedule, MBIST enable and their cases; the derivative's add the
+band utilization (``make derivative-regions``) and its bench patch on release 1.2's and
+release 1.1's sources.
 
-``make signoff`` runs outside CI. Run K, the four configurations under the schedule,
+``make signoff`` runs outside CI. Run M, the derivative alone, took 1 hour 18 minutes
+with its layout built beforehand. Run K, the four other configurations under the schedule,
 took 2 hours 14 minutes from a clean checkout with the layouts built beforehand (10
 minutes), most of it in DRC, and held at most 42.9 GB with no swap.
 ``SIGNOFF_FLAGS=--record`` writes the figures to ``runs/signoff.csv``.
 
 ``make handoff`` then gathers every hand-off view of release 1.2, with a manifest, in
-``build/handoff``. ``HANDOFF_LEVEL=eco1`` gathers those of release 1.1,
-``HANDOFF_LEVEL=release10`` those of release 1.0 and ``HANDOFF_LEVEL=grade`` those of
-the grade (integration notes, Hand-off views).
+``build/handoff``, and those of the derivative in ``build/handoff_4link``. ``HANDOFF_LEVEL=eco1`` gathers those of release 1.1,
+``HANDOFF_LEVEL=release10`` those of release 1.0, ``HANDOFF_LEVEL=grade`` those of the
+grade and ``HANDOFF_LEVEL=derivative`` those of the derivative alone (integration notes,
+Hand-off views).
 
 Other targets:
 
@@ -314,6 +362,10 @@ Other targets:
   ``views``), ``grade-equiv``, ``grade-front``, ``grade-bench-115``, ``grade-bench-83``,
   ``grade-corner-timing``, ``grade-irq-arrivals``, ``grade-mbist-enable``,
   ``grade-antenna-strict`` and ``picture-grade``
+* for the four-link derivative, ``make derivative-<stage>``, ``derivative-equiv``,
+  ``derivative-front``, ``derivative-corner-timing``, ``derivative-irq-arrivals``,
+  ``derivative-mbist-enable``, ``derivative-regions``, ``derivative-antenna-strict``,
+  ``picture-derivative`` and ``derivative-picture-placed``
 
 Layout runs are pinned to a thread count (``NUM_THREADS``, 4 by default), at which they
 repeat exactly. The grade's layout came out the same at 6 and 8 threads.
@@ -378,6 +430,12 @@ Mutants and proofs
     simulator. The muxes are therefore checked on the routed netlist by ``make
     scan-sim`` alone.
 
+* In release 3.0 five mutants survive: the scan tail and the age counter as above, and
+  three that appear at four links only, the loop unit's ``last_link[0]`` inverted, link
+  1's dump memory ``request_we`` stuck at 0 and the age counter's saturation term. Their
+  tests are listed with run M (run record "Release 3.0 run").
+* At four links ``mbist_faults`` never faults link 3's dump SRAM, so a chip whose
+  ``MBIST_STATUS`` bit 11 never sets would pass (design review D7). No test covers it.
 * The rtl check is not a full proof. 348 of 32,502 compare points, in the links' carrier
   mixers, rest on 20,000 random cycles (run H: 347 in release 1.2, 348 in run G for
   release 1.1, 347 in release 1.0).
@@ -405,6 +463,10 @@ Layout and timing
   corner reads 48 ps below the sign-off in func and mbist: its worst path is 39 cells
   deep, and the flow's extraction gives those nets 1.1% more capacitance
   (``grade/corner_causes.tsv``).
+* In release 3.0 the flow's slow corner reads 41 ps below the sign-off in func and
+  mbist, on the same path (``derivative/corner_causes.tsv``). The loop unit is placed by
+  the timer, not in the centre channel, and about half of each link's registers lie
+  between the bands rather than in them (``make derivative-regions``).
 * In the 125 MHz grade the flow's timer carries no slew on a net that case analysis
   holds, while the sign-off judges it (run record "125 MHz grade", trial I). The route
   stage therefore repairs every held net in a scene with the case settings off and lists

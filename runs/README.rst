@@ -5,6 +5,7 @@ The RTL is frozen at commit 43e41e4 (run record "RTL freeze").
 
 The RTL of release 1.1 is release 1.0's with the patch of ECO 1 (run record "ECO 1"),
 and that of release 1.2 release 1.1's with the patch of ECO 2 (run record "ECO 2").
+Release 3.0's is release 1.2's with ``NUM_LINKS`` at 4 (run record "Release 3.0 run").
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``xpdr`` rows with
 ``--record`` in run F (``make signoff SIGNOFF_FLAGS=--record``, run record "Closure") and
@@ -12,7 +13,8 @@ again, unchanged, in run G, which also wrote the ``xpdr_eco1`` rows (run record 
 and in run H, which also wrote the ``xpdr_eco2`` rows (run record "ECO 2"), and in run J,
 which wrote the ``xpdr_125`` rows (run record "125 MHz grade"). Run K wrote all four
 configurations' rows; those of releases 1.0 to 1.2 came out unchanged and those of
-``xpdr_125`` new (run record "Release 2.0 run").
+``xpdr_125`` new (run record "Release 2.0 run"). Run M wrote the ``xpdr_4link`` rows
+(run record "Release 3.0 run").
 Its check ``record`` holds later runs to it.
 
 One row per run that reached a stage and decided something. Slacks are at the slow
@@ -347,3 +349,94 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - main and density decks, 0
      - 57,212 synthesized
      - die 6.53 mm2
+   * - derivative, first synthesis, four links (`015 <015_release30.rst>`_)
+     - 6d78fb8
+     - synthesis
+     - -0.28 (estimate of the layout)
+     - 
+     - 
+     - 
+     - 
+     - 68,785 synthesized
+     - die 7.49 mm2
+   * - derivative placement trial 1, release 1.2's floorplan, 8 threads (`015 <015_release30.rst>`_)
+     - uncommitted
+     - placement
+     - +0.536
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - die 7.49 mm2
+   * - derivative placement trial 2, candidate SRAMs centred (`015 <015_release30.rst>`_)
+     - uncommitted
+     - placement, stopped by the timing bar
+     - -1.217
+     - -49.67
+     - 
+     - 
+     - 
+     - 
+     - die 7.49 mm2
+   * - derivative placement trial A, bands reaching east (`015 <015_release30.rst>`_)
+     - 6d78fb8
+     - placement
+     - +0.738
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - die 7.49 mm2
+   * - derivative placement trial B, loop unit region (`015 <015_release30.rst>`_)
+     - uncommitted
+     - placement
+     - +0.668
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - die 7.49 mm2
+   * - derivative layout, trial A's floorplan (`015 <015_release30.rst>`_)
+     - 6d78fb8
+     - routed and filled; flow's slow corner after routing
+     - +0.575
+     - 0
+     - +0.121 (fast)
+     - 
+     - router 0
+     - 90,118 placed
+     - die 7.49 mm2
+   * - sign-off run L, pre-run on the project's build (`015 <015_release30.rst>`_)
+     - 6d78fb8
+     - whole sign-off, SIGNOFF FAIL on ``record`` (no row yet), electrical (``spi_miso``) open
+     - +0.616
+     - 0
+     - +0.122
+     - 
+     - main and density decks, 0
+     - 68,760 synthesized
+     - die 7.49 mm2
+   * - sign-off run M, clean checkout, the derivative (`015 <015_release30.rst>`_)
+     - df8e3bf
+     - whole ``make signoff SIGNOFF_CONFIGS=xpdr_4link`` with every script, exit 0; SIGNOFF
+       OPEN on electrical (``spi_miso``) alone
+     - +0.616
+     - 0
+     - +0.122
+     - 
+     - main and density decks, 0; stricter antenna deck 0
+     - 68,760 synthesized
+     - die 7.49 mm2
+   * - release run on run M's build, the derivative (`015 <015_release30.rst>`_)
+     - 1379252
+     - release, SIGNOFF FAIL on electrical (``spi_miso``) alone
+     - +0.616
+     - 0
+     - +0.122
+     - 
+     - main and density decks, 0
+     - 68,760 synthesized
+     - die 7.49 mm2
