@@ -430,10 +430,11 @@ Mutants and proofs
     simulator. The muxes are therefore checked on the routed netlist by ``make
     scan-sim`` alone.
 
-* In release 3.0 five mutants survive: the scan tail and the age counter as above, and
-  three that appear at four links only, the loop unit's ``last_link[0]`` inverted, link
-  1's dump memory ``request_we`` stuck at 0 and the age counter's saturation term. Their
-  tests are listed with run M (run record "Release 3.0 run").
+* In release 3.0 run M left five mutants: the scan tail and the age counter as above,
+  and three that appear at four links only, the loop unit's ``last_link[0]`` inverted,
+  link 1's dump memory ``request_we`` stuck at 0 and the age counter's saturation term.
+  The derivative's bench file ``tb/derivative_tb.sv``, added after run M, catches the
+  third; the other two change no pin in the twelve runs (run record "Release 3.0 run").
 * At four links ``mbist_faults`` never faults link 3's dump SRAM, so a chip whose
   ``MBIST_STATUS`` bit 11 never sets would pass (design review D7). No test covers it.
 * The rtl check is not a full proof. 348 of 32,502 compare points, in the links' carrier

@@ -435,7 +435,18 @@ What failed or went unchecked
 * The ``spi_miso`` ``tool:`` row stays open, so release 3.0 is not signed off.
 * Mutants: survivors 95 (the loop unit's ``last_link[0]`` inverted), 96 (link 1's dump
   memory ``request_we`` stuck at 0) and 107 (the age counter's saturation term) are new
-  at four links, beside 18 and 94 of the earlier releases. Their tests are not in run M.
+  at four links, beside 18 and 94 of the earlier releases. After the release run a new
+  bench file, ``tb/derivative_tb.sv``, became the derivative's bench top around the
+  locked bench (``derivative/design.patch``). It decodes the SPI frames at the pins and
+  checks that a host half of a dump SRAM reads back unless a dump of its word came
+  between, and that ``LOOP_LATENCY`` reads 0 or at least 24. It fails on hand-made
+  copies of mutants 96 and 107 (``host_collisions`` and ``loop_latency``) and passes the
+  twelve runs on the derivative (17 of 17). A ``signoff run --only mutants`` on the
+  derivative's configuration then caught 96 and left 18, 94, 95 and 107 (446 s). Mutant
+  95 changes no pin in any of the twelve runs, since each rate carries its own apply
+  index, and 107 as drawn touches link 3's counter, which no run reads; both would need
+  new stimulus, which the locked bench does not give. None of this is in run M or the
+  release run.
 * ``mbist_faults`` never faults link 3's dump SRAM (design review D7). No test covers it.
 * The loop unit is not held to the centre channel (trial B above).
 * About half of each link's registers lie outside its band, between the bands.
