@@ -731,7 +731,7 @@ and bench patch. No test yet places the clock-stop drain of G3 with delays.
 Four-link derivative
 --------------------
 
-The derivative's review was held before its first layout, from the plan, the floorplan
+The derivative's review was held while its first layout ran, from the plan, the floorplan
 scripts and the RTL: release 1.2's with the derivative's patch, ``NUM_LINKS`` at 4, seven
 macros, ``clk`` at 8.695 ns. Where a simulation could show a case, we used the derivative's
 own run of the locked bench (``make derivative-ci``, twelve runs) and a probe bench of

@@ -244,7 +244,8 @@ The drop report's, the backend checks', the pad loads' and the closure report's 
 closed the command.
 
 CI (``.ci/run``) passed on a clean clone of df8e3bf with an empty HOME in 824 s (13
-minutes 44 seconds), beside run M.
+minutes 44 seconds), beside run M. With the derivative's bench file it passed again on a clean clone of
+6aca4b6 in 721 s, on an otherwise idle machine.
 
 Setup and hold per mode and corner
 ----------------------------------
