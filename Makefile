@@ -28,7 +28,7 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export PLATFORM_DIR NUM_THREADS FLOW_DESIGN
 
-.PHONY: synth floorplan place cts route final-layout finish views flow-ci picture picture-final picture-eco1 check-floorplan check-floorplan-case check-flow-cases check-backend-cases
+.PHONY: synth floorplan place cts route final-layout finish views flow-ci picture picture-final check-floorplan check-floorplan-case check-flow-cases check-backend-cases
 
 # CONTENT STAMPS
 # A stage runs when the checksums of its inputs, or its settings, differ from those
@@ -157,6 +157,34 @@ flow-ci: place check-floorplan check-floorplan-case check-flow-cases
 	  echo "flow-ci: a flow check failed"; exit 1; fi
 	@echo "flow-ci: passed"
 
+# FLOW CASES AFTER PLACEMENT
+# The timing bar must stop the placement stage when it is set above the slack, and the
+# repair of held nets must stop the stage when no mode holds a net, rather than pass with
+# nothing repaired.
+.PHONY: timing-bar-case held-nets-case
+
+timing-bar-case: place
+	@rm -rf $(BUILD)/timing_bar_case && mkdir -p $(BUILD)/timing_bar_case
+	@if env BUILD_DIR=$(CURDIR)/$(BUILD)/timing_bar_case CASE_DB=$(BUILD)/place.odb \
+	    $(PNR_RUN) tests/cases/timing_bar.tcl > $(BUILD)/timing_bar_case/case.log 2>&1; then \
+	  echo "timing-bar-case: the placement under the bar passed"; exit 1; fi
+	@grep -q '^FLOW-FAIL: timing_bar: worst setup .* against 4.348 ns' $(BUILD)/timing_bar_case/case.log || \
+	  { tail -5 $(BUILD)/timing_bar_case/case.log; echo "timing-bar-case: the stage failed, but not on the bar"; exit 1; }
+	@grep '^FLOW-FAIL' $(BUILD)/timing_bar_case/case.log
+	@echo "timing-bar-case: the placement under the bar stopped as it must"
+
+held-nets-case: cts
+	@rm -rf $(BUILD)/held_nets_case && mkdir -p $(BUILD)/held_nets_case
+	@grep -v '^set_case_analysis' $(SDC) > $(BUILD)/held_nets_case/no_case.sdc
+	@! cmp -s $(SDC) $(BUILD)/held_nets_case/no_case.sdc || \
+	  { echo "held-nets-case: the constraints were not changed"; exit 1; }
+	@if env BUILD_DIR=$(CURDIR)/$(BUILD)/held_nets_case CASE_DB=$(BUILD)/cts.odb CASE_SDC=$(BUILD)/held_nets_case/no_case.sdc \
+	    $(PNR_RUN) tests/cases/held_nets.tcl > $(BUILD)/held_nets_case/case.log 2>&1; then \
+	  echo "held-nets-case: the repair without held nets passed"; exit 1; fi
+	@grep -q '^FLOW-FAIL: held nets: no mode sets case analysis' $(BUILD)/held_nets_case/case.log || \
+	  { tail -5 $(BUILD)/held_nets_case/case.log; echo "held-nets-case: the run failed, but not on the held nets"; exit 1; }
+	@echo "held-nets-case: the repair refused as it must"
+
 # PICTURE
 # The placed layout with each unit in its own colour.
 picture: place
@@ -164,16 +192,10 @@ picture: place
 	klayout -zz -r flow/lib/picture.py -rd def_file=$(BUILD)/place.def -rd lefs="$(KIT_LEFS)" \
 	  -rd image_width=900 -rd out=doc/img/layout_placed.png
 
-# The final layout of release 1.0, and that of the ECO, which the README shows.
+# The final layout, which the README shows.
 picture-final: finish
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(BUILD)/final/$(DESIGN_TOP).def \
-	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_final_release10.png \
-	  openroad -no_splash -exit flow/lib/picture.tcl
-
-picture-eco1: eco1-finish
-	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=build/eco1/flow/final/$(DESIGN_TOP).def \
 	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_final.png \
 	  openroad -no_splash -exit flow/lib/picture.tcl
 
@@ -181,7 +203,19 @@ picture-eco1: eco1-finish
 SIGNOFF_CONFIG := signoff/xpdr.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: tables front early equiv ci
+.PHONY: source tables front early equiv ci
+
+# BENCH SOURCES
+# The locked bench and model take ECO 1's and ECO 2's bench patches, which give them
+# release 1.2's function. The sign-off reads the patched copy, with the RTL beside it.
+BENCH_PATCHES := eco/eco1/bench.patch eco/eco2/bench.patch
+SOURCE := build/src
+SOURCE_RTL := $(addprefix $(SOURCE)/,$(RTL_FILES))
+
+source:
+	$(call stage,source,$(RTL_FILES) model/xpdr_model_pkg.sv $(wildcard tb/*.sv) design.json \
+	  $(BENCH_PATCHES) scripts/eco_source.py,,$(SOURCE)/design.json, \
+	  python3 scripts/eco_source.py --out $(SOURCE) $(BENCH_PATCHES))
 
 # The generated tables must match their generator.
 tables:
@@ -191,18 +225,53 @@ tables:
 
 # Lock, design, the bench with its mutants, and coverage since RTL freeze, from the
 # sources alone.
-front: tables
+front: source tables
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/front
 
 # Constraints and modes on the placed design, before the clock tree.
-early: place
+early: place source
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
 # The placed netlist against the RTL.
 equiv: place
 	env TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" $(EQUIV_SCRIPT) $(BUILD)/equiv $(BUILD)/place.v $(BUILD)/synth/stages
 
-ci: front flow-ci equiv early pad-load pad-load-case eco1-lock eco1-bench-case eco2-ci eco2-bench-case grade-ci grade-bench-case \
+# The final netlist against the RTL, with the design's own synthesis as hints.
+final-equiv: final-layout
+	env TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" $(EQUIV_SCRIPT) $(BUILD)/final_equiv \
+	  $(BUILD)/final/$(DESIGN_TOP).v $(BUILD)/synth/stages
+
+# RATE HANDOVER BENCH
+# tb/rates_tb.sv drives a CARRIER_RATE_INIT write while a link runs and a sample-path
+# reset between a rate's last sample and its apply sample, on the RTL of a source copy
+# (RATES_SOURCE, the three-link one by default). The case runs it on the RTL with the
+# mend of both faults taken back (tests/cases/rates/unmended.patch), where every run must
+# fail.
+RATES_SOURCE ?= $(SOURCE)
+RATES_TESTS := init_write apply_reset
+RATES_OUT ?= build/testsims/rates
+RATES_FLAGS ?=
+RATES_CASE := build/testsims/rates_case
+# $(1) source copy, $(2) test, $(3) log
+RATES_RUN = env RTL_FILES="$(addprefix $(1)/,$(RTL_FILES))" $(SIM_SCRIPT) rates rtl $(3) +test=$(2) $(RATES_FLAGS)
+
+.PHONY: final-equiv rates-bench rates-bench-case
+
+rates-bench: source
+	@for test in $(RATES_TESTS); do \
+	  $(call RATES_RUN,$(RATES_SOURCE),$$test,$(RATES_OUT)/$$test.log) || exit 1; done
+
+rates-bench-case: tables
+	@python3 scripts/eco_source.py --out $(RATES_CASE)/src tests/cases/rates/unmended.patch
+	@for test in $(RATES_TESTS); do \
+	  if $(call RATES_RUN,$(RATES_CASE)/src,$$test,$(RATES_CASE)/$$test.log) > $(RATES_CASE)/$$test.out 2>&1; then \
+	    echo "rates-bench-case: $$test passed on the unmended RTL"; exit 1; fi; \
+	  grep -q '^BENCH FAIL' $(RATES_CASE)/$$test.log || \
+	    { tail -3 $(RATES_CASE)/$$test.log; echo "rates-bench-case: $$test failed, but not in the bench"; exit 1; }; \
+	  grep -m 3 -E '^(ERROR|FAIL)' $(RATES_CASE)/$$test.log; done
+	@echo "rates-bench-case: both runs fail on the unmended RTL, as they must"
+
+ci: front flow-ci equiv early pad-load pad-load-case rates-bench rates-bench-case grade-ci grade-bench-case \
   derivative-ci derivative-check-floorplan derivative-early signoff-schedule-case
 	@echo "ci: passed"
 
@@ -334,12 +403,12 @@ closure-case:
 # The flow's own extraction of a finished layout, one file for each corner, and the
 # worst setup and hold of every mode at the slow and fast corners on it, each mode and
 # corner in a session of its own, against a sign-off run of the same layout. The
-# defaults are release 1.2's layout and sign-off run; CORNER_LAYOUT names another build
+# defaults are the three-link layout and its sign-off run; CORNER_LAYOUT names another build
 # folder (with flow/final/ below it) and CORNER_SIGNOFF its sign-off run. A difference
 # over 25 ps fails unless CORNER_CAUSES names its cause.
-CORNER_LAYOUT ?= $(ECO2_BUILD)
-CORNER_SIGNOFF ?= $(ECO2_SIGNOFF_OUT)
-CORNER_CAUSES ?= $(ECO2)/corner_causes.tsv
+CORNER_LAYOUT ?= build
+CORNER_SIGNOFF ?= $(SIGNOFF_OUT)/xpdr
+CORNER_CAUSES ?= flow/xpdr/corner_causes.tsv
 CORNER_OUT ?= build/reports/corner_timing
 CORNER_JOBS ?= 6
 CORNER_FLAGS ?=
@@ -409,23 +478,19 @@ pad-load-case:
 # WHOLE SIGN-OFF
 # From a clean checkout: the layout of each configuration in SIGNOFF_CONFIGS, one sign-off
 # run for each, started by scripts/signoff_schedule.py as memory allows, then the project's
-# own scripts on each final netlist and on the drop files of each run, the checksums of
-# the three releases and the cases.
+# own scripts on each final netlist and on the drop files of each run, and the cases.
 # The derivative's run is the longest and runs alone, so it starts first, and the grade's
 # (107 minutes in run J, 68 in run K) next.
-SIGNOFF_CONFIGS ?= xpdr_4link xpdr_125 xpdr xpdr_eco1 xpdr_eco2
+SIGNOFF_CONFIGS ?= xpdr_4link xpdr_125 xpdr
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
 SIGNOFF_RUN ?= signoff run
 
-.PHONY: signoff signoff-schedule-case eco1-checksums eco1-checksums-case \
-  $(addprefix signoff-scripts-,xpdr xpdr_eco1 xpdr_eco2 xpdr_125 xpdr_4link)
+.PHONY: signoff signoff-schedule-case $(addprefix signoff-scripts-,xpdr xpdr_125 xpdr_4link)
 
 # Layout and views that each configuration's run reads
-SIGNOFF_NEEDS_xpdr := finish views
-SIGNOFF_NEEDS_xpdr_eco1 := eco1-finish eco1-synth eco1-views
-SIGNOFF_NEEDS_xpdr_eco2 := eco2-finish eco2-synth eco2-views
+SIGNOFF_NEEDS_xpdr := finish views source
 SIGNOFF_NEEDS_xpdr_125 := grade-finish grade-views
 SIGNOFF_NEEDS_xpdr_4link := derivative-finish derivative-views
 $(foreach config,$(SIGNOFF_CONFIGS),$(if $(SIGNOFF_NEEDS_$(config)),,\
@@ -433,8 +498,6 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(if $(SIGNOFF_NEEDS_$(config)),,\
 
 # Output folders, each with its log beside it
 SIGNOFF_OUT_xpdr = $(SIGNOFF_OUT)/xpdr
-SIGNOFF_OUT_xpdr_eco1 = $(ECO_SIGNOFF_OUT)
-SIGNOFF_OUT_xpdr_eco2 = $(ECO2_SIGNOFF_OUT)
 SIGNOFF_OUT_xpdr_125 = $(GRADE_SIGNOFF_OUT)
 SIGNOFF_OUT_xpdr_4link = $(DERIVATIVE_SIGNOFF_OUT)
 
@@ -456,8 +519,6 @@ SIGNOFF_SLOTS ?= 2
 SIGNOFF_PEAK_MB ?= 24000
 SIGNOFF_RESERVE_MB ?= 2000
 SIGNOFF_PEAK_xpdr := 21000
-SIGNOFF_PEAK_xpdr_eco1 := 23500
-SIGNOFF_PEAK_xpdr_eco2 := 23500
 SIGNOFF_PEAK_xpdr_125 := 20000
 SIGNOFF_PEAK_xpdr_4link := 27200
 SIGNOFF_PEAKS = $(foreach config,$(SIGNOFF_CONFIGS),$(if $(SIGNOFF_PEAK_$(config)),\
@@ -483,8 +544,6 @@ signoff: signoff-schedule-case $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEE
 	  else tail -5 $(SIGNOFF_OUT)/antenna_strict.log; echo "signoff: the stricter antenna deck failed"; status=1; fi; fi; \
 	exit $$status
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) signoff-scripts-$$config || exit 1; done
-	$(MAKE) eco1-checksums eco1-checksums-case eco2-checksums eco2-checksums-case release12-checksums release12-checksums-case \
-	  release20-checksums release20-checksums-case
 	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case
 
 # The scheduler must reject a run that ends in SIGNOFF FAIL, one killed before its
@@ -531,23 +590,14 @@ signoff-schedule-case:
 # The simulations, drop report and closure report of each configuration's final layout
 # and sign-off run, and its equivalence and cases
 signoff-scripts-xpdr:
-	$(MAKE) scan-sim xcheck NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
+	$(MAKE) scan-sim xcheck xcheck-case NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
 	$(MAKE) ir-report IR_DIR=$(SIGNOFF_OUT)/xpdr/ir
 	$(MAKE) closure
-
-signoff-scripts-xpdr_eco1:
-	$(MAKE) scan-sim xcheck NETLIST=$(ECO_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(ECO_FLOW)/reports/scan_chains.txt \
-	  SIM_BUILD=build/testsims/eco1 RTL_FILES="$(ECO_RTL)"
-	$(MAKE) ir-report IR_DIR=$(ECO_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco1
-	$(MAKE) closure CLOSURE_BUILD=$(ECO_BUILD) CLOSURE_SIGNOFF=$(ECO_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco1
-	$(MAKE) eco1-equiv
-
-signoff-scripts-xpdr_eco2:
-	$(MAKE) scan-sim xcheck xcheck-case NETLIST=$(ECO2_FLOW)/final/$(DESIGN_TOP).v SCAN_REPORT=$(ECO2_FLOW)/reports/scan_chains.txt \
-	  SIM_BUILD=build/testsims/eco2 RTL_FILES="$(ECO2_RTL)"
-	$(MAKE) ir-report IR_DIR=$(ECO2_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco2
-	$(MAKE) closure CLOSURE_BUILD=$(ECO2_BUILD) CLOSURE_SIGNOFF=$(ECO2_SIGNOFF_OUT) CLOSURE_OUT=build/reports/closure_eco2
-	$(MAKE) eco2-equiv eco2-equiv-case eco2-splice-case
+	$(MAKE) scan-irq-case NETLIST=$(BUILD)/final/$(DESIGN_TOP).v
+	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) final-equiv irq-arrivals corner-timing timing-bar-case held-nets-case
+	$(MAKE) rates-bench rates-bench-case
+	$(MAKE) irq-arrivals-case
 
 # The grade keeps its own clk and MBIST constraints in the closure report.
 signoff-scripts-xpdr_125:
@@ -578,64 +628,21 @@ signoff-scripts-xpdr_4link:
 	$(MAKE) derivative-mbist-enable derivative-mbist-enable-case derivative-held-nets-case
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(DERIVATIVE_FLOW) IRQ_SIGNOFF=$(DERIVATIVE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr4link_func.sdc
 
-# Release 1.0's routed DEF, final DEF and GDS as this checkout rebuilds them must equal
-# those of commit 7bb8edf. The GDS writer stamps the time in the stream, so the GDS is
-# compared with those dates zeroed.
-RELEASE10_SUMS = $(ECO)/release10.sha256
-
-eco1-checksums: finish
-	@mkdir -p build/reports
-	@sh scripts/release_checksums.sh $(BUILD) $(DESIGN_TOP) > build/reports/release10_checksums.txt
-	@cat build/reports/release10_checksums.txt
-	@grep -v '^#' $(RELEASE10_SUMS) | diff - build/reports/release10_checksums.txt > /dev/null || \
-	  { echo "eco1-checksums: release 1.0's layout differs from commit 7bb8edf's"; exit 1; }
-	@echo "eco1-checksums: release 1.0's layout equals commit 7bb8edf's"
-
-# The comparison must fail on another layout: here the routed DEF stands in for the
-# final one.
-eco1-checksums-case: finish
-	@rm -rf build/checksums_case && mkdir -p build/checksums_case/final
-	@ln -s $(CURDIR)/$(BUILD)/route.def build/checksums_case/route.def
-	@ln -s $(CURDIR)/$(BUILD)/route.def build/checksums_case/final/$(DESIGN_TOP).def
-	@ln -s $(CURDIR)/$(BUILD)/final/$(DESIGN_TOP).gds build/checksums_case/final/$(DESIGN_TOP).gds
-	@sh scripts/release_checksums.sh build/checksums_case $(DESIGN_TOP) > build/checksums_case/sums.txt
-	@if grep -v '^#' $(RELEASE10_SUMS) | diff - build/checksums_case/sums.txt > build/checksums_case/diff.txt; then \
-	  echo "eco1-checksums-case: the other layout passed"; exit 1; fi
-	@grep -q '^< .*final/$(DESIGN_TOP).def$$' build/checksums_case/diff.txt && \
-	  test $$(grep -c '^<' build/checksums_case/diff.txt) -eq 1 || \
-	  { echo "eco1-checksums-case: the comparison failed, but not on the final DEF alone"; exit 1; }
-	@echo "eco1-checksums-case: the other final DEF rejected as it must be"
-
 # HAND-OFF FOLDER
 # Every view for chip integration in one folder, with a manifest of sizes and checksums.
 # The timing reports, the slack summary and the drop maps come from the last whole
 # sign-off run, which must have read this layout and these constraints, so make signoff
-# goes first. ECO 2's layout is the default, and with it the derivative's views go to
-# build/handoff_4link; HANDOFF_LEVEL=eco1 takes release 1.1's,
-# HANDOFF_LEVEL=release10 release 1.0's, HANDOFF_LEVEL=grade the 125 MHz grade's, with
-# its views and timing at 8.0 ns, and HANDOFF_LEVEL=derivative the four-link derivative's.
+# goes first. The three-link layout is the default, and with it the derivative's views go
+# to build/handoff_4link; HANDOFF_LEVEL=grade takes the 125 MHz grade's, with its views
+# and timing at 8.0 ns, and HANDOFF_LEVEL=derivative the four-link derivative's.
 HANDOFF := build/handoff
-HANDOFF_LEVEL ?= eco2
-ifeq ($(HANDOFF_LEVEL),release10)
+HANDOFF_LEVEL ?= release
+ifeq ($(HANDOFF_LEVEL),release)
 HANDOFF_FLOW = $(BUILD)
 HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/xpdr
 HANDOFF_VIEWS = views
 HANDOFF_IR_MAKE = IR_DIR=$(SIGNOFF_OUT)/xpdr/ir IR_OUT=build/ir
 HANDOFF_IR = build/ir
-else ifeq ($(HANDOFF_LEVEL),eco1)
-HANDOFF_FLOW = $(ECO_FLOW)
-HANDOFF_SIGNOFF = $(ECO_SIGNOFF_OUT)
-HANDOFF_VIEWS = eco1-views
-HANDOFF_IR_MAKE = IR_DIR=$(ECO_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco1
-HANDOFF_IR = build/ir_eco1
-HANDOFF_RUN_FLAGS = --final $(ECO_FLOW)/final
-else ifeq ($(HANDOFF_LEVEL),eco2)
-HANDOFF_FLOW = $(ECO2_FLOW)
-HANDOFF_SIGNOFF = $(ECO2_SIGNOFF_OUT)
-HANDOFF_VIEWS = eco2-views
-HANDOFF_IR_MAKE = IR_DIR=$(ECO2_SIGNOFF_OUT)/ir FINAL_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def IR_OUT=build/ir_eco2
-HANDOFF_IR = build/ir_eco2
-HANDOFF_RUN_FLAGS = --final $(ECO2_FLOW)/final
 else ifeq ($(HANDOFF_LEVEL),grade)
 HANDOFF_FLOW = $(GRADE_FLOW)
 HANDOFF_SIGNOFF = $(GRADE_SIGNOFF_OUT)
@@ -651,9 +658,8 @@ HANDOFF_IR_MAKE = IR_DIR=$(DERIVATIVE_SIGNOFF_OUT)/ir FINAL_DEF=$(DERIVATIVE_FLO
 HANDOFF_IR = build/ir_4link
 HANDOFF_RUN_FLAGS = --sdc func=constraints/xpdr4link_func.sdc --sdc mbist=constraints/xpdr4link_mbist.sdc
 else
-$(error HANDOFF_LEVEL is eco2, eco1, release10, grade or derivative, not $(HANDOFF_LEVEL))
+$(error HANDOFF_LEVEL is release, grade or derivative, not $(HANDOFF_LEVEL))
 endif
-# An ECO's sign-off run also read the final DEF of the release before it, its frozen start.
 HANDOFF_RUN = python3 scripts/handoff.py --top $(DESIGN_TOP) --view-corners slow typ fast \
   --modes func shift mbist --timing-corners slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C $(HANDOFF_RUN_FLAGS)
 
@@ -664,10 +670,10 @@ handoff: $(HANDOFF_VIEWS)
 	  { echo "handoff: no sign-off run in $(HANDOFF_SIGNOFF); run make signoff first"; exit 1; }
 	$(MAKE) ir-report $(HANDOFF_IR_MAKE)
 	$(HANDOFF_RUN) --flow $(HANDOFF_FLOW) --signoff $(HANDOFF_SIGNOFF) --ir $(HANDOFF_IR) --out $(HANDOFF)
-	$(if $(filter eco2,$(HANDOFF_LEVEL)),$(MAKE) handoff HANDOFF_LEVEL=derivative HANDOFF=$(HANDOFF)_4link)
+	$(if $(filter release,$(HANDOFF_LEVEL)),$(MAKE) handoff HANDOFF_LEVEL=derivative HANDOFF=$(HANDOFF)_4link)
 
 # The hand-off must fail on a missing timing model, and on a sign-off run that read
-# another layout (here the routed DEF of release 1.0 stands in for the final one).
+# another layout (here the routed DEF stands in for the final one).
 HANDOFF_CASE := build/handoff_case
 
 handoff-case: handoff
@@ -690,311 +696,16 @@ handoff-case: handoff
 	  { cat $(HANDOFF_CASE)/stale.log; echo "handoff-case: the run failed, but not on the layout"; exit 1; }
 	@echo "handoff-case: both rejected as they must be"
 
-# ECO 1
-# Release 1.0's layout stays as the stages above build it. The ECO's RTL, model and
-# bench changes are patches applied to a copy, and its layout change is a script on
-# release 1.0's final database, timed on the sign-off's extraction of that database.
-ECO := eco/eco1
-ECO_BUILD := build/eco1
-ECO_SRC := $(ECO_BUILD)/src
-ECO_FLOW := $(ECO_BUILD)/flow
-ECO_PATCHES := $(ECO)/rtl.patch $(ECO)/bench.patch
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_PARASITICS := $(SIGNOFF_OUT)/xpdr_rc/parasitics
-ECO_CONFIG := signoff/xpdr_eco1.toml
-ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_eco1
-ECO_HOLD_MARGIN := 0.030
-ECO_SETUP_LISTED := 1.5
-
-.PHONY: eco1-source eco1-synth eco1-parasitics eco1-endpoints eco1 eco1-finish eco1-views eco1-front \
-  eco1-equiv eco1-bench-case
-
-eco1-source:
-	$(call stage,eco1_source,$(RTL_FILES) model/xpdr_model_pkg.sv $(wildcard tb/*.sv) design.json \
-	  $(ECO_PATCHES) scripts/eco_source.py,,$(ECO_SRC)/design.json, \
-	  python3 scripts/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES))
-
-# The patched RTL's own synthesis, which the sign-off's equiv compares with the ECO's
-# netlist.
-eco1-synth: eco1-source
-	@mkdir -p $(ECO_BUILD)/synth
-	$(call stage,eco1_synth,$(ECO_RTL) $(SDC) tools/synth.tcl,$(DESIGN_TOP),$(ECO_BUILD)/synth/$(DESIGN_TOP).v, \
-	  env TOP=$(DESIGN_TOP) SDC=$(SDC) OUT_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL)" $(SYNTH_RUN))
-
-# The sign-off's extraction of release 1.0's final layout, one file for each corner.
-eco1-parasitics: finish
-	$(call stage,eco1_parasitics,$(BUILD)/final/$(DESIGN_TOP).def $(SIGNOFF_CONFIG),,$(ECO_PARASITICS)/fast_1p32V_m40C.spef, \
-	  signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(SIGNOFF_OUT)/xpdr_rc)
-
-# Every endpoint under the hold margin at the fast corner, and the setup slack that
-# pays for its delay cell at the slow one, one session for each mode and corner.
-ECO_TIMING_RUN = env ECO_DB=$(BUILD)/final/$(DESIGN_TOP).odb ECO_MODE=$(1) ECO_SDC=constraints/xpdr_$(1).sdc \
-  ECO_CORNER=$(2) ECO_SIDE=$(3) ECO_BELOW=$(4) ECO_SPEF=$(ECO_PARASITICS)/$(5).spef \
-  ECO_OUT=$(ECO_BUILD)/timing/$(1)_$(2).tsv $(PNR_RUN) $(ECO)/timing.tcl > $(ECO_BUILD)/timing/$(1)_$(2).log 2>&1
-ECO_MODES := func shift mbist
-
-eco1-endpoints: eco1-parasitics
-	@mkdir -p $(ECO_BUILD)/timing
-	$(call stage,eco1_endpoints,$(BUILD)/final/$(DESIGN_TOP).odb $(ECO_PARASITICS)/*.spef constraints/*.sdc \
-	  $(ECO)/timing.tcl scripts/eco_endpoints.py flow/xpdr/settings.tcl,margin=$(ECO_HOLD_MARGIN),$(ECO_BUILD)/endpoints.tsv, \
-	  { $(foreach mode,$(ECO_MODES),$(call ECO_TIMING_RUN,$(mode),fast,min,$(ECO_HOLD_MARGIN),fast_1p32V_m40C) & \
-	    $(call ECO_TIMING_RUN,$(mode),slow,max,$(ECO_SETUP_LISTED),slow_1p08V_125C) & ) wait; } && \
-	  for log in $(ECO_BUILD)/timing/*.log; do tail -1 $$log; grep -q '^eco timing: ' $$log || exit 1; done && \
-	  python3 scripts/eco_endpoints.py --hold $(ECO_BUILD)/timing/*_fast.tsv --setup $(ECO_BUILD)/timing/*_slow.tsv \
-	    --margin $(ECO_HOLD_MARGIN) --setup-listed $(ECO_SETUP_LISTED) --out $(ECO_BUILD)/endpoints.tsv)
-	@cat $(ECO_BUILD)/endpoints.tsv
-
-# The ECO on release 1.0's final database: epoch hold, hold margin and spare cells.
-eco1: eco1-endpoints
-	@mkdir -p $(ECO_FLOW)/reports
-	$(call stage,eco1,$(BUILD)/final/$(DESIGN_TOP).odb $(ECO_BUILD)/endpoints.tsv $(ECO_PARASITICS)/*.spef \
-	  $(ECO)/eco.tcl $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS) scripts/spef_core_nets.py,NUM_THREADS=$(NUM_THREADS),$(ECO_FLOW)/final/$(DESIGN_TOP).def, \
-	  env BUILD_DIR=$(CURDIR)/$(ECO_FLOW) ECO_START=$(BUILD)/final/$(DESIGN_TOP).odb ECO_PARASITICS=$(ECO_PARASITICS) \
-	    ECO_ENDPOINTS=$(ECO_BUILD)/endpoints.tsv $(PNR_RUN) $(ECO)/eco.tcl)
-	@cp $(BUILD)/reports/scan_chains.txt $(ECO_FLOW)/reports/scan_chains.txt
-	@if grep '^FAIL' $(ECO_FLOW)/reports/checks_eco1.txt; then echo "eco1: a flow check failed"; exit 1; fi
-
-eco1-finish: eco1
-	$(call stage,eco1_finish,$(ECO_FLOW)/final/$(DESIGN_TOP).def $(GDS_SCRIPTS),SEAL_MARGIN=70,$(ECO_FLOW)/final/$(DESIGN_TOP).gds, \
-	  env BUILD_DIR=$(CURDIR)/$(ECO_FLOW) DESIGN_TOP=$(DESIGN_TOP) SEAL_MARGIN=70 sh flow/lib/make_gds.sh)
-
-# The ECO's netlist against the patched RTL. The hints are release 1.0's synthesis, whose
-# names the ECO's netlist keeps.
-eco1-equiv: eco1 eco1-source
-	env TOP=$(DESIGN_TOP) RTL_FILES="$(ECO_RTL)" $(EQUIV_SCRIPT) $(ECO_BUILD)/equiv \
-	  $(ECO_FLOW)/final/$(DESIGN_TOP).v $(BUILD)/synth/stages
-
-# Lock, design, bench, mutants and coverage of the patched RTL, from the sources alone.
-eco1-front: eco1-source tables
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco1_front
-
-eco1-views: eco1-finish
-	$(call views_of,eco1_views,$(ECO_FLOW),$(ECO_FLOW)/eco1.spef)
-
-# The patched bench and model against release 1.0's RTL: the epoch_hold run must fail.
-ECO_CASE := $(ECO_BUILD)/case
-
-eco1-bench-case: tables
-	@python3 scripts/eco_source.py --out $(ECO_CASE) $(ECO)/bench.patch
-	@if signoff run $(ECO_CONFIG) -D source=$(ECO_CASE) --only bench --out $(SIGNOFF_OUT)/eco1_bench_case \
-	    > $(ECO_BUILD)/bench_case.log 2>&1; then \
-	  echo "eco1-bench-case: the new bench passed on release 1.0's RTL"; exit 1; fi
-	@grep -E 'FAIL|epoch_hold' $(ECO_BUILD)/bench_case.log | head -20
-	@grep -q 'FAIL.*bench' $(ECO_BUILD)/bench_case.log || \
-	  { echo "eco1-bench-case: the run failed, but not in the bench"; exit 1; }
-	@echo "eco1-bench-case: release 1.0's RTL fails the new bench, as it must"
-
-
-# ECO 2
-# A metal-only change on release 1.1's final layout: the OR of irq is wired from the
-# spare gates that ECO 1 placed, on Metal1 to Metal4 alone. Its RTL, model and bench
-# changes are patches on top of ECO 1's.
-ECO2 := eco/eco2
-ECO2_BUILD := build/eco2
-ECO2_SRC := $(ECO2_BUILD)/src
-ECO2_FLOW := $(ECO2_BUILD)/flow
-ECO2_PATCHES := $(ECO_PATCHES) $(ECO2)/rtl.patch $(ECO2)/bench.patch
-ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
-ECO2_PARASITICS := $(SIGNOFF_OUT)/xpdr_eco1_rc/parasitics
-ECO2_CONFIG := signoff/xpdr_eco2.toml
-ECO2_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_eco2
-# Layers whose masks release 1.2 reuses: Metal5, the top metals and the vias up to them.
-ECO2_HELD := Metal5,TopMetal1,TopMetal2,Via4,TopVia1,TopVia2
-
-.PHONY: eco1-lock eco2-ci eco2-equiv-case eco2-source eco2-synth eco2-parasitics eco2 eco2-finish eco2-views eco2-front eco2-equiv \
-  eco2-bench-case eco2-checksums eco2-checksums-case release12-checksums release12-checksums-case eco2-splice-case \
-  picture-eco2
-
-eco2-source:
-	$(call stage,eco2_source,$(RTL_FILES) model/xpdr_model_pkg.sv $(wildcard tb/*.sv) design.json \
-	  $(ECO2_PATCHES) scripts/eco_source.py,,$(ECO2_SRC)/design.json, \
-	  python3 scripts/eco_source.py --out $(ECO2_SRC) $(ECO2_PATCHES))
-
-eco2-synth: eco2-source
-	@mkdir -p $(ECO2_BUILD)/synth
-	$(call stage,eco2_synth,$(ECO2_RTL) $(SDC) tools/synth.tcl,$(DESIGN_TOP),$(ECO2_BUILD)/synth/$(DESIGN_TOP).v, \
-	  env TOP=$(DESIGN_TOP) SDC=$(SDC) OUT_DIR=$(ECO2_BUILD)/synth RTL_FILES="$(ECO2_RTL)" $(SYNTH_RUN))
-
-# The sign-off's extraction of release 1.1's final layout, one file for each corner.
-eco2-parasitics: eco1-finish eco1-source eco1-synth
-	$(call stage,eco2_parasitics,$(ECO_FLOW)/final/$(DESIGN_TOP).def $(ECO_CONFIG),,$(ECO2_PARASITICS)/fast_1p32V_m40C.spef, \
-	  signoff run $(ECO_CONFIG) --only parasitics --out $(SIGNOFF_OUT)/xpdr_eco1_rc)
-
-# The route runs in a scratch copy in which the nets that only gain a load hold their
-# old wire; the routes are then spliced into release 1.1's DEF, which the last session
-# checks and times. The three steps share the stage's log.
-ECO2_RUN = { env BUILD_DIR=$(CURDIR)/$(ECO2_FLOW) ECO_START=$(ECO_FLOW)/final/$(DESIGN_TOP).odb \
-    ECO_PARASITICS=$(ECO2_PARASITICS) ECO_SCRATCH=$(ECO2_FLOW)/scratch $(PNR_RUN) $(ECO2)/eco.tcl && \
-  python3 scripts/eco_splice.py --start $(ECO_FLOW)/final/$(DESIGN_TOP).def --routed $(ECO2_FLOW)/scratch/routed.def \
-    --branches $(ECO2_FLOW)/scratch/branches.tsv --held $(ECO2_HELD) --out $(ECO2_FLOW)/scratch/spliced.def \
-    --report $(ECO2_FLOW)/reports/eco2_splice.txt && \
-  env BUILD_DIR=$(CURDIR)/$(ECO2_FLOW) ECO_DEF=$(ECO2_FLOW)/scratch/spliced.def $(PNR_RUN) $(ECO2)/check.tcl; }
-
-eco2: eco2-parasitics
-	@mkdir -p $(ECO2_FLOW)/reports
-	$(call stage,eco2,$(ECO_FLOW)/final/$(DESIGN_TOP).odb $(ECO_FLOW)/final/$(DESIGN_TOP).def $(ECO2_PARASITICS)/*.spef \
-	  $(ECO2)/eco.tcl $(ECO2)/check.tcl scripts/eco_splice.py $(FLOW_LIB) $(FLOW_CHIP) $(PNR_HOOKS) scripts/spef_core_nets.py, \
-	  NUM_THREADS=$(NUM_THREADS) held=$(ECO2_HELD),$(ECO2_FLOW)/final/$(DESIGN_TOP).def,$(ECO2_RUN))
-	@cp $(ECO_FLOW)/reports/scan_chains.txt $(ECO2_FLOW)/reports/scan_chains.txt
-	@cat $(ECO2_FLOW)/reports/eco2_splice.txt
-	@if grep '^FAIL' $(ECO2_FLOW)/reports/checks_eco2.txt $(ECO2_FLOW)/reports/checks_eco2_final.txt; then \
-	  echo "eco2: a flow check failed"; exit 1; fi
-
-eco2-finish: eco2
-	$(call stage,eco2_finish,$(ECO2_FLOW)/final/$(DESIGN_TOP).def $(GDS_SCRIPTS),SEAL_MARGIN=70,$(ECO2_FLOW)/final/$(DESIGN_TOP).gds, \
-	  env BUILD_DIR=$(CURDIR)/$(ECO2_FLOW) DESIGN_TOP=$(DESIGN_TOP) SEAL_MARGIN=70 sh flow/lib/make_gds.sh)
-
-eco2-views: eco2-finish
-	$(call views_of,eco2_views,$(ECO2_FLOW),$(ECO2_FLOW)/eco2.spef)
-
-eco2-equiv: eco2 eco2-source
-	env TOP=$(DESIGN_TOP) RTL_FILES="$(ECO2_RTL)" $(EQUIV_SCRIPT) $(ECO2_BUILD)/equiv \
-	  $(ECO2_FLOW)/final/$(DESIGN_TOP).v $(BUILD)/synth/stages
-
-# CI keeps ECO 1's lock and bench case; ECO 2's bench holds ECO 1's change as well.
-eco1-lock: eco1-source
-	signoff run $(ECO_CONFIG) --only lock --out $(SIGNOFF_OUT)/eco1_lock
-
-eco2-ci: eco2-source tables
-	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_ci
-
-# The ECO's netlist against release 1.1's RTL must differ, and on irq.
-eco2-equiv-case: eco2 eco1-source
-	@mkdir -p $(ECO2_BUILD)
-	@if env TOP=$(DESIGN_TOP) RTL_FILES="$(ECO_RTL)" $(EQUIV_SCRIPT) $(ECO2_BUILD)/equiv_case \
-	    $(ECO2_FLOW)/final/$(DESIGN_TOP).v $(BUILD)/synth/stages > $(ECO2_BUILD)/equiv_case.log 2>&1; then \
-	  echo "eco2-equiv-case: the netlist passed against release 1.1's RTL"; exit 1; fi
-	@grep -q '$(EQUIV_DIFF_PORT) irq ' $(ECO2_BUILD)/equiv_case.log || \
-	  { tail -5 $(ECO2_BUILD)/equiv_case.log; echo "eco2-equiv-case: the proof failed, but not on irq"; exit 1; }
-	@echo "eco2-equiv-case: release 1.1's RTL differs from the netlist on irq, as it must"
-
-eco2-front: eco2-source tables
-	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco2_front
-
-# ECO 2's bench and model against release 1.1's RTL: the new irq run must fail.
-ECO2_CASE := $(ECO2_BUILD)/case
-
-eco2-bench-case: tables
-	@python3 scripts/eco_source.py --out $(ECO2_CASE) $(ECO_PATCHES) $(ECO2)/bench.patch
-	@if signoff run $(ECO2_CONFIG) -D source=$(ECO2_CASE) --only bench --out $(SIGNOFF_OUT)/eco2_bench_case \
-	    > $(ECO2_BUILD)/bench_case.log 2>&1; then \
-	  echo "eco2-bench-case: the new bench passed on release 1.1's RTL"; exit 1; fi
-	@grep -E 'FAIL|irq' $(ECO2_BUILD)/bench_case.log | head -20
-	@grep -q 'FAIL.*bench' $(ECO2_BUILD)/bench_case.log || \
-	  { echo "eco2-bench-case: the run failed, but not in the bench"; exit 1; }
-	@echo "eco2-bench-case: release 1.1's RTL fails the new bench, as it must"
-
-# Release 1.1's final DEF and GDS as this checkout rebuilds them must equal those of
-# commit a32820b, the GDS with its header dates zeroed.
-RELEASE11_SUMS = $(ECO2)/release11.sha256
-
-eco2-checksums: eco1-finish
-	@mkdir -p build/reports
-	@sh scripts/release_checksums.sh $(ECO_FLOW) $(DESIGN_TOP) final > build/reports/release11_checksums.txt
-	@cat build/reports/release11_checksums.txt
-	@grep -v '^#' $(RELEASE11_SUMS) | diff - build/reports/release11_checksums.txt > /dev/null || \
-	  { echo "eco2-checksums: release 1.1's layout differs from commit a32820b's"; exit 1; }
-	@echo "eco2-checksums: release 1.1's layout equals commit a32820b's"
-
-# The comparison must fail on another layout: here ECO 2's final DEF stands in for
-# release 1.1's.
-eco2-checksums-case: eco1-finish eco2
-	@rm -rf build/checksums_case11 && mkdir -p build/checksums_case11/final
-	@ln -s $(CURDIR)/$(ECO2_FLOW)/final/$(DESIGN_TOP).def build/checksums_case11/final/$(DESIGN_TOP).def
-	@ln -s $(CURDIR)/$(ECO_FLOW)/final/$(DESIGN_TOP).gds build/checksums_case11/final/$(DESIGN_TOP).gds
-	@sh scripts/release_checksums.sh build/checksums_case11 $(DESIGN_TOP) final > build/checksums_case11/sums.txt
-	@if grep -v '^#' $(RELEASE11_SUMS) | diff - build/checksums_case11/sums.txt > build/checksums_case11/diff.txt; then \
-	  echo "eco2-checksums-case: the other layout passed"; exit 1; fi
-	@grep -q '^< .*final/$(DESIGN_TOP).def$$' build/checksums_case11/diff.txt && \
-	  test $$(grep -c '^<' build/checksums_case11/diff.txt) -eq 1 || \
-	  { echo "eco2-checksums-case: the comparison failed, but not on the final DEF alone"; exit 1; }
-	@echo "eco2-checksums-case: the other final DEF rejected as it must be"
-
-# Release 1.2's final DEF and GDS as this checkout rebuilds them must equal those of
-# commit e10c36c, the GDS with its header dates zeroed.
-RELEASE12_SUMS = $(ECO2)/release12.sha256
-
-release12-checksums: eco2-finish
-	@mkdir -p build/reports
-	@sh scripts/release_checksums.sh $(ECO2_FLOW) $(DESIGN_TOP) final > build/reports/release12_checksums.txt
-	@cat build/reports/release12_checksums.txt
-	@grep -v '^#' $(RELEASE12_SUMS) | diff - build/reports/release12_checksums.txt > /dev/null || \
-	  { echo "release12-checksums: release 1.2's layout differs from commit e10c36c's"; exit 1; }
-	@echo "release12-checksums: release 1.2's layout equals commit e10c36c's"
-
-# The comparison must fail on another layout: here release 1.1's final DEF stands in for
-# release 1.2's.
-release12-checksums-case: eco2-finish
-	@rm -rf build/checksums_case12 && mkdir -p build/checksums_case12/final
-	@ln -s $(abspath $(ECO_FLOW)/final/$(DESIGN_TOP).def) build/checksums_case12/final/$(DESIGN_TOP).def
-	@ln -s $(abspath $(ECO2_FLOW)/final/$(DESIGN_TOP).gds) build/checksums_case12/final/$(DESIGN_TOP).gds
-	@sh scripts/release_checksums.sh build/checksums_case12 $(DESIGN_TOP) final > build/checksums_case12/sums.txt
-	@if grep -v '^#' $(RELEASE12_SUMS) | diff - build/checksums_case12/sums.txt > build/checksums_case12/diff.txt; then \
-	  echo "release12-checksums-case: the other layout passed"; exit 1; fi
-	@grep -q '^< .*final/$(DESIGN_TOP).def$$' build/checksums_case12/diff.txt && \
-	  test $$(grep -c '^<' build/checksums_case12/diff.txt) -eq 1 || \
-	  { echo "release12-checksums-case: the comparison failed, but not on the final DEF alone"; exit 1; }
-	@echo "release12-checksums-case: the other final DEF rejected as it must be"
-
-# Release 2.0's final DEF and GDS as this checkout rebuilds them must equal those of
-# commit c2344c3, the GDS with its header dates zeroed.
-RELEASE20_SUMS = $(GRADE)/release20.sha256
-
-release20-checksums: grade-finish
-	@mkdir -p build/reports
-	@sh scripts/release_checksums.sh $(GRADE_FLOW) $(DESIGN_TOP) final > build/reports/release20_checksums.txt
-	@cat build/reports/release20_checksums.txt
-	@grep -v '^#' $(RELEASE20_SUMS) | diff - build/reports/release20_checksums.txt > /dev/null || \
-	  { echo "release20-checksums: release 2.0's layout differs from commit c2344c3's"; exit 1; }
-	@echo "release20-checksums: release 2.0's layout equals commit c2344c3's"
-
-# The comparison must fail on another layout: here release 1.2's final DEF stands in for
-# release 2.0's.
-release20-checksums-case: grade-finish eco2-finish
-	@rm -rf build/checksums_case20 && mkdir -p build/checksums_case20/final
-	@ln -s $(abspath $(ECO2_FLOW)/final/$(DESIGN_TOP).def) build/checksums_case20/final/$(DESIGN_TOP).def
-	@ln -s $(abspath $(GRADE_FLOW)/final/$(DESIGN_TOP).gds) build/checksums_case20/final/$(DESIGN_TOP).gds
-	@sh scripts/release_checksums.sh build/checksums_case20 $(DESIGN_TOP) final > build/checksums_case20/sums.txt
-	@if grep -v '^#' $(RELEASE20_SUMS) | diff - build/checksums_case20/sums.txt > build/checksums_case20/diff.txt; then \
-	  echo "release20-checksums-case: the other layout passed"; exit 1; fi
-	@grep -q '^< .*final/$(DESIGN_TOP).def$$' build/checksums_case20/diff.txt && \
-	  test $$(grep -c '^<' build/checksums_case20/diff.txt) -eq 1 || \
-	  { echo "release20-checksums-case: the comparison failed, but not on the final DEF alone"; exit 1; }
-	@echo "release20-checksums-case: the other final DEF rejected as it must be"
-
-.PHONY: release20-checksums release20-checksums-case
-
-# The splice must refuse a route that changed a held layer: here one Metal5 wire of the
-# scratch route moves by a track.
-ECO2_SPLICE_CASE := $(ECO2_BUILD)/splice_case
-
-eco2-splice-case: eco2
-	@rm -rf $(ECO2_SPLICE_CASE) && mkdir -p $(ECO2_SPLICE_CASE)
-	@python3 tests/cases/eco2/move_metal5.py $(ECO2_FLOW)/scratch/routed.def $(ECO2_SPLICE_CASE)/routed.def
-	@if python3 scripts/eco_splice.py --start $(ECO_FLOW)/final/$(DESIGN_TOP).def --routed $(ECO2_SPLICE_CASE)/routed.def \
-	    --branches $(ECO2_FLOW)/scratch/branches.tsv --held $(ECO2_HELD) --out $(ECO2_SPLICE_CASE)/spliced.def \
-	    --report $(ECO2_SPLICE_CASE)/report.txt > $(ECO2_SPLICE_CASE)/splice.log 2>&1; then \
-	  echo "eco2-splice-case: the moved Metal5 wire passed"; exit 1; fi
-	@grep -q '^eco splice: 2 pieces on held layers changed' $(ECO2_SPLICE_CASE)/splice.log || \
-	  { tail -3 $(ECO2_SPLICE_CASE)/splice.log; echo "eco2-splice-case: the splice failed, but not on the held layer"; exit 1; }
-	@echo "eco2-splice-case: the moved Metal5 wire rejected as it must be"
-
-picture-eco2: eco2-finish
-	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(ECO2_FLOW)/final/$(DESIGN_TOP).def \
-	  PICTURE_WIDTH=800 PICTURE_FILE=doc/img/layout_final.png \
-	  openroad -no_splash -exit flow/lib/picture.tcl
-
 
 # THE 125 MHZ GRADE
 # Release 1.2's function laid out anew from synthesis with clk and MBIST at 8.0 ns. Its
-# sources are release 1.2's with the grade's own patches on top, and its layout runs the
+# sources are the project's with the grade's own patches on top, and its layout runs the
 # stages above in a build folder of its own, with the settings of flow/xpdr125.
 GRADE := grade
 GRADE_BUILD := build/grade
 GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_FLOW := $(GRADE_BUILD)/flow
-GRADE_PATCHES := $(ECO2_PATCHES) $(GRADE)/bench.patch $(wildcard $(GRADE)/rtl.patch) $(GRADE)/design.patch
+GRADE_PATCHES := $(BENCH_PATCHES) $(GRADE)/bench.patch $(wildcard $(GRADE)/rtl.patch) $(GRADE)/design.patch
 GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 GRADE_CONFIG := signoff/xpdr_125.toml
 GRADE_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_125
@@ -1016,9 +727,9 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-source
 # The earliest and latest arrival at irq from each register behind it, on a finished
 # layout with the sign-off's parasitics, one corner a session. IRQ_BUILD names the
 # layout's build folder and IRQ_SIGNOFF the sign-off's folder for it. The defaults are
-# release 1.2's, and grade-irq-arrivals takes the 125 MHz grade's.
-IRQ_BUILD ?= $(ECO2_FLOW)
-IRQ_SIGNOFF ?= $(ECO2_SIGNOFF_OUT)
+# the three-link layout's, and grade-irq-arrivals takes the 125 MHz grade's.
+IRQ_BUILD ?= $(BUILD)
+IRQ_SIGNOFF ?= $(SIGNOFF_OUT)/xpdr
 IRQ_SDC ?= $(SDC)
 IRQ_OUT ?= build/reports/irq
 IRQ_CASE := build/irq_case
@@ -1077,22 +788,24 @@ grade-front: grade-source tables
 
 # THE GRADE'S BENCH SCHEDULE
 # grade/bench.patch places irq_sources' planned writes and its MBIST sample count from
-# +period_ns. At 8.695 ns on release 1.2's sources its irq_sources log must equal the
+# +period_ns. At 8.695 ns on the three-link sources its irq_sources log must equal the
 # locked bench's, the simulator's closing lines aside. At 8.3 ns, where the locked run
-# had one error, the grade's sources must pass, and at 8.0 ns release 1.1's must fail.
+# had one error, the grade's sources must pass, and at 8.0 ns the RTL without ECO 2's
+# irq change (ECO2_OFF) must fail.
 GRADE_BENCH := $(GRADE_BUILD)/bench
 GRADE_BENCH_PATCH ?= $(GRADE)/bench.patch
 GRADE_BENCH_LOG = $(1)/bench/run.test=irq_sources.log
 GRADE_BENCH_TRIM = grep -v '^- '
+ECO2_OFF := --reverse eco/eco2/rtl.patch
 
 .PHONY: grade-bench-115 grade-bench-83 grade-bench-case
 
-grade-bench-115: eco2-source tables
+grade-bench-115: source tables
 	@rm -rf $(GRADE_BENCH)/src115 && mkdir -p $(GRADE_BENCH)
-	@python3 scripts/eco_source.py --out $(GRADE_BENCH)/src115 $(ECO2_PATCHES) $(GRADE_BENCH_PATCH)
-	signoff run $(ECO2_CONFIG) --only bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/grade_bench_locked115 \
+	@python3 scripts/eco_source.py --out $(GRADE_BENCH)/src115 $(BENCH_PATCHES) $(GRADE_BENCH_PATCH)
+	signoff run $(SIGNOFF_CONFIG) --only bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/grade_bench_locked115 \
 	  > $(GRADE_BENCH)/locked115.log 2>&1 || { tail -5 $(GRADE_BENCH)/locked115.log; exit 1; }
-	signoff run $(ECO2_CONFIG) -D source=$(GRADE_BENCH)/src115 --only bench -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) -D source=$(GRADE_BENCH)/src115 --only bench -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/grade_bench115 > $(GRADE_BENCH)/patched115.log 2>&1 || { tail -5 $(GRADE_BENCH)/patched115.log; exit 1; }
 	@$(GRADE_BENCH_TRIM) $(call GRADE_BENCH_LOG,$(SIGNOFF_OUT)/grade_bench_locked115) > $(GRADE_BENCH)/irq_locked115.log
 	@$(GRADE_BENCH_TRIM) $(call GRADE_BENCH_LOG,$(SIGNOFF_OUT)/grade_bench115) > $(GRADE_BENCH)/irq_patched115.log
@@ -1120,14 +833,14 @@ grade-bench-83: grade-source tables
 
 grade-bench-case: tables
 	@rm -rf $(GRADE_BENCH)/case11 && mkdir -p $(GRADE_BENCH)
-	@python3 scripts/eco_source.py --out $(GRADE_BENCH)/case11 $(ECO_PATCHES) $(ECO2)/bench.patch $(GRADE)/bench.patch $(GRADE)/design.patch
+	@python3 scripts/eco_source.py --out $(GRADE_BENCH)/case11 $(ECO2_OFF) $(BENCH_PATCHES) $(GRADE)/bench.patch $(GRADE)/design.patch
 	@if signoff run $(GRADE_CONFIG) -D source=$(GRADE_BENCH)/case11 --only bench -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/grade_bench_case > $(GRADE_BENCH)/case11.log 2>&1; then \
-	  echo "grade-bench-case: the grade's bench passed on release 1.1's RTL at 8.0 ns"; exit 1; fi
+	  echo "grade-bench-case: the grade's bench passed on the RTL without ECO 2's change at 8.0 ns"; exit 1; fi
 	@grep -E 'FAIL|irq' $(GRADE_BENCH)/case11.log | head -20
 	@grep -q 'FAIL.*bench' $(GRADE_BENCH)/case11.log || \
 	  { echo "grade-bench-case: the run failed, but not in the bench"; exit 1; }
-	@echo "grade-bench-case: release 1.1's RTL fails the grade's bench at 8.0 ns, as it must"
+	@echo "grade-bench-case: the RTL without ECO 2's change fails the grade's bench at 8.0 ns, as it must"
 
 # The flow's corner timing of the grade's final layout against its sign-off run.
 grade-corner-timing:
@@ -1137,7 +850,7 @@ grade-corner-timing:
 
 .PHONY: grade-corner-timing
 
-# The grade's final layout, which the README shows beside release 1.2's.
+# The grade's final layout.
 picture-grade: grade-finish
 	@mkdir -p doc/img
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(GRADE_FLOW)/final/$(DESIGN_TOP).def \
@@ -1298,14 +1011,14 @@ grade-mbist-enable-case:
 
 # THE FOUR-LINK DERIVATIVE
 # Release 1.2's function with NUM_LINKS at 4, so seven SRAM macros, at 115 MHz on a
-# larger die, laid out anew from synthesis. Its sources are release 1.2's with the
+# larger die, laid out anew from synthesis. Its sources are the project's with the
 # derivative's own patches on top, and its layout runs the stages above in a build folder
 # of its own, with the settings of flow/xpdr4link.
 DERIVATIVE := derivative
 DERIVATIVE_BUILD := build/derivative
 DERIVATIVE_SRC := $(DERIVATIVE_BUILD)/src
 DERIVATIVE_FLOW := $(DERIVATIVE_BUILD)/flow
-DERIVATIVE_PATCHES := $(ECO2_PATCHES) $(wildcard $(DERIVATIVE)/bench.patch) $(DERIVATIVE)/rtl.patch $(DERIVATIVE)/design.patch
+DERIVATIVE_PATCHES := $(BENCH_PATCHES) $(wildcard $(DERIVATIVE)/bench.patch) $(DERIVATIVE)/rtl.patch $(DERIVATIVE)/design.patch
 DERIVATIVE_RTL := $(addprefix $(DERIVATIVE_SRC)/,$(RTL_FILES))
 DERIVATIVE_CONFIG := signoff/xpdr_4link.toml
 DERIVATIVE_SIGNOFF_OUT := $(SIGNOFF_OUT)/xpdr_4link
@@ -1329,7 +1042,7 @@ derivative-equiv: derivative-final-layout
 	env TOP=$(DESIGN_TOP) RTL_FILES="$(DERIVATIVE_RTL)" $(EQUIV_SCRIPT) $(DERIVATIVE_BUILD)/equiv \
 	  $(DERIVATIVE_FLOW)/final/$(DESIGN_TOP).v $(DERIVATIVE_FLOW)/synth/stages
 
-# Lock, design and the locked bench with ECO 1's and ECO 2's patches at four links, from
+# Lock, design and the locked bench with ECO 1's and ECO 2's bench patches at four links, from
 # the sources alone; front adds the mutants and coverage.
 derivative-ci: derivative-source tables
 	signoff run $(DERIVATIVE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/derivative_ci
@@ -1400,26 +1113,26 @@ derivative-bist-enable-case: tables
 	    echo "derivative-bist-enable-case: the bench failed, but not on the enable assertion in the mbist run"; exit 1; }
 	@echo "derivative-bist-enable-case: the short LEAVE stopped on the enable assertion, as it must"
 
-# The derivative's bench patch must pass all twelve runs on release 1.2's sources at three
-# links, and release 1.1's RTL must still fail it.
+# The derivative's bench patch must pass all twelve runs on the three-link sources, and
+# the RTL without ECO 2's irq change must still fail it.
 DERIVATIVE_BENCH := $(DERIVATIVE_BUILD)/bench
 
 derivative-bench-r12: tables
 	@mkdir -p $(DERIVATIVE_BENCH)
-	@python3 scripts/eco_source.py --out $(DERIVATIVE_BENCH)/src12 $(ECO2_PATCHES) $(DERIVATIVE)/bench.patch
-	signoff run $(ECO2_CONFIG) -D source=$(DERIVATIVE_BENCH)/src12 --only bench -j $(SIGNOFF_JOBS) \
+	@python3 scripts/eco_source.py --out $(DERIVATIVE_BENCH)/src12 $(BENCH_PATCHES) $(DERIVATIVE)/bench.patch
+	signoff run $(SIGNOFF_CONFIG) -D source=$(DERIVATIVE_BENCH)/src12 --only bench -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/derivative_bench12 > $(DERIVATIVE_BENCH)/bench12.log 2>&1 || { tail -5 $(DERIVATIVE_BENCH)/bench12.log; exit 1; }
-	@echo "derivative-bench-r12: the derivative's bench passes on release 1.2's sources at three links"
+	@echo "derivative-bench-r12: the derivative's bench passes on the three-link sources"
 
 derivative-bench-case: tables
 	@mkdir -p $(DERIVATIVE_BENCH)
-	@python3 scripts/eco_source.py --out $(DERIVATIVE_BENCH)/src11 $(ECO_PATCHES) $(ECO2)/bench.patch $(DERIVATIVE)/bench.patch
-	@if signoff run $(ECO2_CONFIG) -D source=$(DERIVATIVE_BENCH)/src11 --only bench -j $(SIGNOFF_JOBS) \
+	@python3 scripts/eco_source.py --out $(DERIVATIVE_BENCH)/src11 $(ECO2_OFF) $(BENCH_PATCHES) $(DERIVATIVE)/bench.patch
+	@if signoff run $(SIGNOFF_CONFIG) -D source=$(DERIVATIVE_BENCH)/src11 --only bench -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/derivative_bench_case > $(DERIVATIVE_BENCH)/case11.log 2>&1; then \
-	  echo "derivative-bench-case: the derivative's bench passed on release 1.1's RTL"; exit 1; fi
+	  echo "derivative-bench-case: the derivative's bench passed on the RTL without ECO 2's change"; exit 1; fi
 	@grep -q 'FAIL.*bench' $(DERIVATIVE_BENCH)/case11.log || \
 	  { echo "derivative-bench-case: the run failed, but not in the bench"; exit 1; }
-	@echo "derivative-bench-case: release 1.1's RTL fails the derivative's bench, as it must"
+	@echo "derivative-bench-case: the RTL without ECO 2's change fails the derivative's bench, as it must"
 
 .PHONY: derivative-timing-bar-case derivative-held-nets-case derivative-corner-timing derivative-irq-arrivals \
   derivative-mbist-enable derivative-mbist-enable-case derivative-bist-enable-case derivative-bench-r12 derivative-bench-case

@@ -220,6 +220,7 @@ package xpdr_model_pkg;
     local int unsigned timer[4];
     local bit [15:0] dump_count[4];
     local rates_rec_t rates[4];
+    local bit [31:0] carrier_init_taken[4];  // CARRIER_RATE_INIT as the link took it at its enable
     local model_rate_write_t rate_pending[4], rate_staged[4];
     local dump_rec_t dumps[4][$];
 
@@ -300,6 +301,7 @@ package xpdr_model_pkg;
       timer[k] = 0;
       dump_count[k] = 0;
       rates[k] = '{default: 0};
+      carrier_init_taken[k] = 0;
       rate_pending[k] = '{default: 0};
       rate_staged[k] = '{default: 0};
       carrier_int[k] = 0;
@@ -344,6 +346,7 @@ package xpdr_model_pkg;
       dumps[k].delete();
       running[k] = 1;
       rates[k].carrier = link_cfg[k].carrier_rate_init;
+      carrier_init_taken[k] = link_cfg[k].carrier_rate_init;
       rates[k].code = link_cfg[k].code_rate_init;
       rates[k].tone_a = link_cfg[k].tone_a_rate_init;
       rates[k].tone_b = link_cfg[k].tone_b_rate_init;
@@ -433,7 +436,7 @@ package xpdr_model_pkg;
       prior_err[k] = '{carrier_err[k], code_err[k], tone_a_res[k], tone_b_res[k]};
       integ = carrier_int[k] + 32'(int'(link_cfg[k].carrier_ki) * int'(c_err));
       carrier_int[k] = integ;
-      carrier_rate = link_cfg[k].carrier_rate_init + integ + 32'(int'(link_cfg[k].carrier_kp) * int'(c_err));
+      carrier_rate = carrier_init_taken[k] + integ + 32'(int'(link_cfg[k].carrier_kp) * int'(c_err));
 
       w.valid = 1;
       w.apply_index = d.apply_index;

@@ -9,6 +9,7 @@ module link
   input  link_cfg_t   cfg,
   input  sample_t     sample,
   input  logic        freeze,
+  input  logic        epoch_hold,
   output logic        active,
   input  logic        rate_we,
   input  link_rates_t rates,
@@ -102,7 +103,7 @@ module link
 
   clock_gate u_latch_gate (
     .clk         (clk),
-    .enable      ((take && sample.epoch) || clear),
+    .enable      ((take && sample.epoch && !epoch_hold) || clear),
     .test_enable (scan_en),
     .gclk        (latch_clk)
   );

@@ -23,6 +23,7 @@ module phase_meas
   input  logic               irq_clear,
   output logic               results_ready,
   output logic               pass_active,
+  output logic               epoch_hold,
   output logic               epoch_overrun,
   output logic               cand_read_refused,
   output logic               cand_write_refused,
@@ -81,7 +82,10 @@ module phase_meas
 
   assign epoch_sample = sample.valid && sample.epoch;
   assign accept = epoch_sample && !pass_active && !freeze && !soft_rst;
-  assign epoch_overrun = epoch_sample && !soft_rst && (pass_active || freeze);
+  // An epoch sample in a pass or in MBIST is not scored. The links and the return
+  // take epoch_hold too, so that they keep the phases of the epoch being scored.
+  assign epoch_hold = !soft_rst && (pass_active || freeze);
+  assign epoch_overrun = epoch_sample && epoch_hold;
   assign last_read = read && read_link == LAST_LINK && read_index == 8'hFF;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -246,7 +250,7 @@ module phase_meas
   end
 
   // HOST ACCESS TO THE RESULTS
-  // The unit writes at most two cycles in a row, so a host access held here waits
+  // The unit writes at most three cycles in a row, so a host access held here waits
   // no longer than that.
   logic        held;
   logic        held_clk;

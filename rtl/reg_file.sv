@@ -25,6 +25,7 @@ module reg_file
   output logic [31:0]        turnaround,
   output logic [31:0]        code_to_wl,
   output logic               irq_clear,
+  output logic               error_pending,         // any ERRORS bit set
   output logic               mbist_start,
   // verilator lint_off UNUSEDSIGNAL
   input  link_rates_t        rates_in_use [NUM_LINKS],     // apply index not shown
@@ -120,6 +121,7 @@ module reg_file
   logic [4:0] error_set;
 
   assign error_set = {epoch_overrun, cand_read_refused, cand_write_refused, adc_overflow, dac_underflow};
+  assign error_pending = |errors;
 
   // An error pulse in the cycle of a clearing write is kept, so no event is lost.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,6 +13,7 @@ module sample_bus
   input  logic                          epoch_req,
   input  logic                          epoch_source,
   input  logic [31:0]                   epoch_period,
+  input  logic                          epoch_hold,
   output sample_t                       link_sample [NUM_LINKS],
   output sample_t                       return_sample,
   output sample_t                       meas_sample
@@ -100,7 +101,9 @@ module sample_bus
   end
 
   // The return generator takes the sample two cycles after the links, through a
-  // delay that starts at the measurement copy.
+  // delay that starts at the measurement copy. An epoch sample that the measurement
+  // copy meets under epoch_hold loses its mark on the way, so the return neither
+  // latches its phases nor realigns on it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_sample <= '0;
@@ -109,6 +112,7 @@ module sample_bus
     end else begin
       meas_sample <= bus;
       return_delay <= meas_sample;
+      return_delay.epoch <= meas_sample.epoch && !epoch_hold;
       return_sample <= return_delay;
       if (soft_rst) begin
         meas_sample.valid <= 1'b0;

@@ -31,6 +31,10 @@ module xpdr_core
   logic meas_rst;
   logic [NUM_LINKS-1:0] link_rst;
 
+  // An epoch sample that arrives while epoch_hold is high is not scored, and no unit
+  // latches its phases on it.
+  logic epoch_hold;
+
   reset_sync u_core_reset (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -103,6 +107,7 @@ module xpdr_core
     .epoch_req     (epoch_req),
     .epoch_source  (epoch_source),
     .epoch_period  (epoch_period),
+    .epoch_hold    (epoch_hold),
     .link_sample   (link_sample),
     .return_sample (return_sample),
     .meas_sample   (meas_sample)
@@ -135,6 +140,7 @@ module xpdr_core
       .cfg              (link_cfg[k]),
       .sample           (link_sample[k]),
       .freeze           (mbist_freeze),
+      .epoch_hold       (epoch_hold),
       .active           (link_active[k]),
       .rate_we          (rate_we[k]),
       .rates            (new_rates),
@@ -249,6 +255,7 @@ module xpdr_core
   // PHASE MEASUREMENT
   logic [31:0] code_to_wl;
   logic        irq_clear;
+  logic        error_pending;
   logic        results_ready;
   logic        pass_active;
   logic        meas_idle;
@@ -284,6 +291,7 @@ module xpdr_core
     .irq_clear          (irq_clear),
     .results_ready      (results_ready),
     .pass_active        (pass_active),
+    .epoch_hold         (epoch_hold),
     .epoch_overrun      (epoch_overrun),
     .cand_read_refused  (cand_read_refused),
     .cand_write_refused (cand_write_refused),
@@ -301,7 +309,9 @@ module xpdr_core
     .bist_dout_result   (bist_dout[6])
   );
 
-  assign irq = results_ready;
+  // The irq OR has no register of its own, so irq may glitch low for a moment when
+  // one source clears in the cycle in which another sets.
+  assign irq = results_ready || error_pending;
 
   // HOST ACCESS
   logic        host_valid;
@@ -355,6 +365,7 @@ module xpdr_core
     .turnaround         (turnaround),
     .code_to_wl         (code_to_wl),
     .irq_clear          (irq_clear),
+    .error_pending      (error_pending),
     .mbist_start        (mbist_start),
     .rates_in_use       (rates_in_use),
     .dump_count         (dump_count),

@@ -1,8 +1,11 @@
 include = "signoff/xpdr.limits.toml"
-design = "design.json"
+# The copy that make source writes, with the bench patches; its design.json names the
+# copied files.
+design = "$source/design.json"
 patience = 4
 
 [vars]
+source = "build/src"
 final = "build/flow/final"
 synthesis = "build/flow/synth"
 
@@ -77,6 +80,15 @@ reason = "The output pads' Liberty caps the pad pin at about 2.1 pF, below the 1
 name = ["*"]
 driver = "sg13g2_buf_4"
 
+# RATE HANDOVER BENCH
+# A bench of the project's own beside the locked one: a CARRIER_RATE_INIT write while a
+# link runs, and a sample-path reset between a rate's last sample and its apply sample.
+[[extra_bench]]
+top = "rates_tb"
+files = ["$source/model/xpdr_model_pkg.sv", "$source/tb/rates_tb.sv"]
+plusargs = ["+test=init_write", "+test=apply_reset"]
+timescale = "1ns/1ps"
+
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -121,8 +133,9 @@ reason = "the frame-enable flag only rises while spi_cs_n is high, which holds t
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi_slave.*"]
-reason = "the SPI frame logic and held request on spi_sck take the chip reset directly, because spi_sck is idle between frames and a synchronizer would lose the first bits; the reset ends while SCK is idle"
+to = ["u_core.u_spi_slave.held_we", "u_core.u_spi_slave.held_addr", "u_core.u_spi_slave.held_wdata",
+  "u_core.u_spi_slave.request", "u_core.u_spi_slave.u_answer_sync.*"]
+reason = "the held request and the answer synchronizer on spi_sck take the chip reset directly, because a synchronizer on spi_sck, which is idle between frames, would lose the first bits. The reset may end in mid-frame against a running spi_sck. frame_rst_n then holds bit_count, header_done and words_started at zero until frame_enable rises, which happens only after spi_cs_n has been seen high, so header_edge, word_edge and prefetch_edge stay low and each held register's input equals its reset value. The synchronizer's input, answer, is held at zero by the core reset, which ends later."
 
 [[crossing]]
 scheme = "reset"

@@ -37,4 +37,7 @@ set ::hold_modes {shift constraints/xpdr_shift.sdc}
 # REPAIR AFTER THE TREE
 # SRAM data and mask inputs need up to 1.05 ns of hold at the slow corner.
 set ::hold_margin 0.1
-set ::setup_margin 0.0
+# The flow's corner extraction read 20 to 48 ps on either side of the sign-off's on the
+# 125 MHz grade, so setup is repaired to 0.1 ns here, at global route and after detailed
+# routing, as in the grade.
+set ::setup_margin 0.1

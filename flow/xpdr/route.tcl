@@ -13,3 +13,12 @@ set ::antenna_ratio_margin 10
 # Plain fill cells only, because decap cells break rule M1.b.
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set ::extraction_rules $::platform_dir/rcx_patterns.rules
+
+# TIMING ON EACH CORNER'S EXTRACTION
+# After detailed routing, slow and fast are timed and repaired on their own extraction.
+set ::corner_repair 1
+
+# Nets that case analysis holds in any mode are repaired once more with the case
+# settings off, because the timer carries no slew on them while the sign-off judges it
+# (reports/held_nets.txt).
+set ::held_net_repair 1

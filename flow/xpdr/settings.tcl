@@ -70,7 +70,10 @@ set ::place_density 0.62
 set ::band_max_density 64             ;# percent, partial blockage over each link band
 set ::place_seed 1
 set ::place_repair_timing 1
-set ::place_setup_margin 0.0
+set ::place_setup_margin 0.1           ;# as after the tree (clock.tcl)
+# Routing starts only when the slow corner is within 5% of the period at placement and
+# after the tree.
+set ::timing_bar_fraction 0.05
 
 # SCAN
 set ::scan_map {

@@ -1,4 +1,4 @@
-# The grade's database after the tree, with constraints that hold no net: the repair of
+# A database after the tree, with constraints that hold no net: the repair of
 # held nets must refuse to run. CASE_DB names the database and CASE_SDC the constraints;
 # the reports go to BUILD_DIR.
 source flow/lib/common.tcl

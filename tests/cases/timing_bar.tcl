@@ -1,4 +1,4 @@
-# The grade's placed database held to a bar above its slack: the timing bar must stop
+# A placed database held to a bar above its slack: the timing bar must stop
 # the stage. CASE_DB names the placed database; the reports go to BUILD_DIR.
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
