@@ -138,6 +138,13 @@ to = ["u_core.u_spi_slave.held_we", "u_core.u_spi_slave.held_addr", "u_core.u_sp
 reason = "the held request and the answer synchronizer on spi_sck take the chip reset directly, because a synchronizer on spi_sck, which is idle between frames, would lose the first bits. The reset may end in mid-frame against a running spi_sck. frame_rst_n then holds bit_count, header_done and words_started at zero until frame_enable rises, which happens only after spi_cs_n has been seen high, so header_edge, word_edge and prefetch_edge stay low and each held register's input equals its reset value. The synchronizer's input, answer, is held at zero by the core reset, which ends later."
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.shift", "u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.header_done",
+  "u_core.u_spi_slave.words_started", "u_core.u_spi_slave.spi_miso"]
+reason = "the SPI frame logic's reset is frame_rst_n, the chip reset ANDed with frame_enable and with spi_cs_n inverted (test_mode is low in these modes). When rst_n rises, the core reset still holds frame_enable low, and frame_enable rises only while spi_cs_n is high, which holds frame_rst_n low as well. So frame_rst_n is released only by spi_cs_n falling at the start of a frame, with spi_sck idle low (SPI mode 0), and never by the chip reset."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
