@@ -111,14 +111,21 @@ CHECK_FLOORPLAN_RUN = CHECK_DEF=$(BUILD)/place.def CHECK_NETLIST=$(NETLIST) \
 check-floorplan: place
 	$(call CHECK_FLOORPLAN_RUN,$(FLOW_DESIGN)/floorplan.tcl,$(BUILD)/reports/check_floorplan.txt)
 
-# The check must reject a floorplan table with a moved pad.
+# The check must reject a floorplan table with a moved pad, and one with dac_q[0] in the
+# middle slot of the north edge, by its north rule.
 check-floorplan-case: place
 	@if $(call CHECK_FLOORPLAN_RUN,tests/cases/moved_pad/floorplan.tcl,$(BUILD)/reports/check_moved_pad.txt) \
 	    > $(BUILD)/check_moved_pad.log 2>&1; then \
-	  echo "check-floorplan-case: the moved pad passed"; exit 1; \
-	else \
-	  grep '^FAIL' $(BUILD)/reports/check_moved_pad.txt; echo "check-floorplan-case: rejected as it must be"; \
-	fi
+	  echo "check-floorplan-case: the moved pad passed"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/reports/check_moved_pad.txt
+	@if $(call CHECK_FLOORPLAN_RUN,tests/cases/middle_dac_pad/floorplan.tcl,$(BUILD)/reports/check_middle_dac_pad.txt) \
+	    > $(BUILD)/check_middle_dac_pad.log 2>&1; then \
+	  echo "check-floorplan-case: dac_q[0] in the middle north slot passed"; exit 1; fi
+	@grep -q '^FAIL pad_rules: broken: north halves$$' $(BUILD)/reports/check_middle_dac_pad.txt || \
+	  { grep '^FAIL' $(BUILD)/reports/check_middle_dac_pad.txt; \
+	    echo "check-floorplan-case: the middle DAC pad failed, but not on the north rule alone"; exit 1; }
+	@grep '^FAIL pad_rules' $(BUILD)/reports/check_middle_dac_pad.txt
+	@echo "check-floorplan-case: both rejected as they must be"
 
 # The flow's own checks must fail on a broken floorplan and on a constraint that
 # matches nothing.

@@ -476,7 +476,8 @@ Pads
 The ring holds 70 pads, 18 on the west and east edges and 17 on the south and north
 edges. The table lists them in the order of placement, counterclockwise round the die,
 with the centre of each bond pad along its edge in um from the die's lower-left corner
-(run D). The bond pads' centres lie 105 um inside the west and south edges, at
+(run D). Releases 1.3 to 3.1 keep those positions with the north order shown, which puts
+no DAC pad in the middle slot (north 9). The bond pads' centres lie 105 um inside the west and south edges, at
 x = 2448 um on the east edge and at y = 2454 um on the north edge.
 
 .. list-table::
@@ -496,67 +497,67 @@ x = 2448 um on the east edge and at y = 2454 um on the north edge.
      - ``adc_i[8]`` 2079
      - ``adc_q[5]`` 489
      - ``dac_i[8]`` 480
-     - VSS 2065
+     - ``dac_q[6]`` 2065
    * - 3
      - VDD 1973
      - ``adc_q[4]`` 601
      - IOVDD 587
-     - ``dac_q[6]`` 1952
+     - ``dac_q[5]`` 1952
    * - 4
      - ``adc_i[7]`` 1866
      - VDD 714
      - ``dac_i[7]`` 693
-     - ``dac_q[5]`` 1840
+     - ``dac_q[4]`` 1840
    * - 5
      - ``adc_i[6]`` 1759
      - ``adc_q[3]`` 827
      - ``dac_i[6]`` 800
-     - ``dac_q[4]`` 1727
+     - ``dac_q[3]`` 1727
    * - 6
      - ``adc_i[5]`` 1653
      - ``adc_q[2]`` 939
      - ``dac_i[5]`` 906
-     - ``dac_q[3]`` 1614
+     - ``dac_q[2]`` 1614
    * - 7
      - VSS 1546
      - ``adc_q[1]`` 1052
      - ``dac_i[4]`` 1013
-     - ``dac_q[2]`` 1502
+     - ``dac_q[1]`` 1502
    * - 8
      - ``adc_i[4]`` 1439
      - ``adc_q[0]`` 1164
      - ``dac_i[3]`` 1120
-     - ``dac_q[1]`` 1389
+     - ``dac_q[0]`` 1389
    * - 9
      - ``adc_clk`` 1333
      - VSS 1277
      - ``dac_clk`` 1226
-     - ``dac_q[0]`` 1277
+     - VSS 1277
    * - 10
      - ``adc_i[3]`` 1226
      - ``clk`` 1389
      - ``dac_i[2]`` 1333
-     - VDD 1164
+     - ``spi_sck`` 1164
    * - 11
      - ``adc_i[2]`` 1120
      - ``rst_n`` 1502
      - ``dac_i[1]`` 1439
-     - ``spi_sck`` 1052
+     - ``spi_cs_n`` 1052
    * - 12
      - IOVDD 1013
      - VDD 1614
      - IOVSS 1546
-     - ``spi_cs_n`` 939
+     - VDD 939
    * - 13
      - ``adc_i[1]`` 906
      - ``pps`` 1727
      - ``dac_i[0]`` 1653
-     - VSS 827
+     - ``spi_mosi`` 827
    * - 14
      - ``adc_i[0]`` 800
      - ``test_mode`` 1840
      - ``dac_q[9]`` 1759
-     - ``spi_mosi`` 714
+     - VSS 714
    * - 15
      - ``adc_q[9]`` 693
      - VSS 1952
@@ -594,11 +595,11 @@ Supplies
      - feeds
    * - VDD
      - 1.2 V (timed from 1.08 to 1.32 V)
-     - 6: west 3, south 4 and 12, east 17, north 1 and 10
+     - 6: west 3, south 4 and 12, east 17, north 1 and 12
      - core, SRAMs, pad logic
    * - VSS
      - 0 V
-     - 6: west 7, south 9 and 15, east 18, north 2 and 13
+     - 6: west 7, south 9 and 15, east 18, north 9 and 14
      - core, SRAMs, pad logic
    * - IOVDD
      - 3.3 V (timed from 3.0 to 3.6 V)
@@ -675,7 +676,7 @@ still set starts again from its initial rates when its reset ends.
      - DAC pins give zero, links see no sample, ``STATUS.sample_busy`` is 1
    * - measurement
      - ``CTRL`` bit 1
-     - epoch counter and count, pass state, result pointer, results-ready flag
+     - epoch count, pass state, result pointer, results-ready flag
      - candidate and results SRAMs read zero with ``STATUS.meas_busy``
    * - link *k*
      - ``CTRL`` bit 4 + *k*

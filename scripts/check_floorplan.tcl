@@ -206,11 +206,13 @@ lappend rules [expr {abs([lsearch -exact $west adc_clk] - 8.5) <= 1.5}] "adc_clk
 lappend rules [expr {abs([lsearch -exact $east dac_clk] - 8.5) <= 1.5}] "dac_clk near the middle of the east edge"
 lappend rules [expr {[lsearch -exact $south adc_q\[0\]] < 8 && [lsearch -exact $south clk] > 8}] "south halves"
 lappend rules [expr {[lsearch -exact $south clk] < [lsearch -exact $south rst_n]}] "clk nearest the middle of the south edge"
-lappend rules [expr {[lsearch -exact $north dac_q\[0\]] <= 8 && [lsearch -exact $north spi_sck] > 8}] "north halves"
+lappend rules [expr {[lsearch -exact $north dac_q\[0\]] < 8 && [lsearch -exact $north spi_sck] > 8}] "north halves"
 foreach {edge list vdd vss iovdd iovss} [list west $west 1 1 1 1 south $south 2 2 1 0 east $east 1 1 1 1 north $north 2 2 0 1] {
   lappend rules [expr {[count $list VDD] == $vdd && [count $list VSS] == $vss && [count $list IOVDD] == $iovdd && [count $list IOVSS] == $iovss}] "$edge supplies"
 }
-lappend rules [expr {[lsearch -regexp [lrange $east end-1 end] {^(adc|dac|spi|clk|rst|pps|test|scan|irq)}] < 0 && [lsearch -regexp [lrange $north 0 1] {^(adc|dac|spi|clk|rst|pps|test|scan|irq)}] < 0}] "supply pads beside the keep-out"
+# Only the first north slot must hold a supply, since the seven DAC pads fill the rest of
+# the east half.
+lappend rules [expr {[lsearch -regexp [lrange $east end-1 end] {^(adc|dac|spi|clk|rst|pps|test|scan|irq)}] < 0 && [lsearch -regexp [lrange $north 0 0] {^(adc|dac|spi|clk|rst|pps|test|scan|irq)}] < 0}] "supply pads beside the keep-out"
 foreach {edge list} [list west $west south $south east $east north $north] {
   set places [lsearch -all -regexp $list {^(VDD|VSS|IOVDD|IOVSS)$}]
   set gaps {}

@@ -17,8 +17,8 @@ set ::pad_edges {
     dac_i[2] dac_i[1] IOVSS dac_i[0] dac_q[9] dac_q[8] dac_q[7] VDD VSS
   }
   north {
-    VDD VSS dac_q[6] dac_q[5] dac_q[4] dac_q[3] dac_q[2] dac_q[1] dac_q[0]
-    VDD spi_sck spi_cs_n VSS spi_mosi spi_miso IOVSS irq
+    VDD dac_q[6] dac_q[5] dac_q[4] dac_q[3] dac_q[2] dac_q[1] dac_q[0] VSS
+    spi_sck spi_cs_n VDD spi_mosi VSS spi_miso IOVSS irq
   }
 }
 set ::supply_pad_masters {
