@@ -2,8 +2,7 @@ Molfetta-XPDR interface
 =======================
 
 This document gives what the host, the ADC, the DAC and the tester see at the pins
-and in the registers. Behaviour behind the registers is in the specification
-(doc/plan.rst).
+and in the registers. Behaviour behind the registers is in the specification.
 
 Pins
 ----
@@ -43,7 +42,9 @@ The DAC captures ``dac_i`` and ``dac_q`` on the rising edge of ``dac_clk``. The 
 drives them within an output delay of 10 ns maximum and 0 ns minimum against that
 edge, into 10 pF. Each DAC sample is held for one ``adc_clk`` period. The delay from
 an ADC sample at the pins to its return sample at the DAC pins is a fixed number of
-``adc_clk`` cycles after every sample-path reset (specification, Turnaround delay).
+``adc_clk`` cycles after every sample-path reset (specification, Turnaround delay): the
+DAC captures the return sample of the ADC sample captured at ``adc_clk`` rise *n* at
+rise *n* + 15.
 
 SPI
 ---
@@ -70,7 +71,8 @@ Register map
 ------------
 
 Addresses are 32-bit word addresses. Unlisted addresses read zero and ignore writes.
-A write to a read-only register is ignored. Fields not named are zero.
+A write to a read-only register is ignored, and write-only registers read zero. Fields
+not named are zero.
 
 Chip registers
 ~~~~~~~~~~~~~~
@@ -150,10 +152,10 @@ offset  name                    type  fields
 
 The settings registers (0x00 to 0x0C) are held in ``reg_file`` and keep their values
 through the link's soft reset, but while link *k* is in reset every read of its page
-returns zero and every write to it is dropped. The rates in use (0x10 to 0x13) are
-written only by the loop unit; the host sets the initial rates, which the link takes
-when it is enabled. A host write to an initial rate while the link runs takes effect at
-the next enable.
+returns zero and every write to it is dropped. The rates in use (0x10 to 0x13) change
+on their apply sample to the rates that the loop unit wrote, and the host sets the
+initial rates, which the link takes when it is enabled. A host write to an initial rate
+while the link runs takes effect at the next enable.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -166,7 +168,9 @@ addresses           memory                                 while busy
 ==================  =====================================  =========================
 0x1000 + 0x400 * k  dump SRAM of link *k*, 1,024 halves    unit write wins, host waits
 0x2000              candidate SRAM A, 1,024 halves         refused during a pass
-0x2400              candidate SRAM B, 1,024 halves         refused during a pass
+0x2400              candidate SRAM B, 1,024 halves (at     refused during a pass
+                    three links, words 256 to 511 are
+                    ordinary memory that no pass reads)
 0x2800              results SRAM, 512 halves               unit write wins, host waits
 ==================  =====================================  =========================
 
@@ -180,8 +184,8 @@ host read of a candidate SRAM during a pass         zero; ``ERRORS.cand_read_ref
 host write of a candidate SRAM during a pass        dropped; ``ERRORS.cand_write_refused`` set
 host access to a dump SRAM as the link dumps        the dump is written first; the host access follows within
                                                     two cycles and sees the new word if the address matches
-host access to the results SRAM as results land     the same: the unit first, the host within two cycles
-host read of a live rate as the loop unit writes    either the old or the new rate; the order is free
+host access to the results SRAM as results land     the same: the unit first, the host within three cycles
+host read of a rate in use on its apply sample      either the old or the new rate; the order is free
 host write of an initial rate while the link runs   kept; used at the next enable
 host access to a link, the sample path or the       zero, with the matching ``STATUS`` busy bit; writes dropped
 measurement unit in its soft reset

@@ -68,11 +68,34 @@ as ``EPOCH_CTRL`` selects. The marked sample is the epoch sample for every unit.
   selected, the sample read at count ``EPOCH_PERIOD - 1`` is the epoch sample, so
   epoch samples are exactly predictable from the sample-path reset. The count runs
   whichever source is selected, and the measurement reset does not touch it.
+  ``EPOCH_PERIOD`` written at or below the running count makes the next sample the
+  epoch sample.
 * PPS: ``phase_meas`` takes ``pps`` through a two-flop synchronizer on ``clk`` and an
   edge detector. The request is high for the one cycle that begins at the second
   ``clk`` rise to see ``pps`` high, and marks the first sample that ``sample_bus`` reads
   in that cycle or later. A request that arrives while an earlier one waits for its
-  sample is merged with it.
+  sample is merged with it. A request that arrives while the sample path is in reset
+  is dropped.
+
+Index 0 is the sample captured at the third ``adc_clk`` rise after ``rst_n`` rises, or
+after ``clk`` rise *h* + 3 of the ``CTRL`` write that releases the sample path (*h* as
+under Interrupt), or one rise later when that edge falls in the synchronizer's setup
+window.
+
+A host write that the register file takes in the cycle that begins at rise *h* + 2
+first affects the sample that ``sample_bus`` reads in the cycle that begins at rise
+*h* + 2 + *d*:
+
+========================================================  ========
+write                                                     *d*
+========================================================  ========
+``RETURN_CTRL``                                           -2
+sample-path reset, at the return (its copy of the bus     -1
+drops the samples in flight)
+``LINK_CTRL``, ``INT_LEN``, link and measurement resets   0
+``EPOCH_CTRL``, sample-path reset at the links            1
+``EPOCH_PERIOD``                                          2
+========================================================  ========
 
 Seen from the pins, number the ``clk`` rises. Let *p* be the rise at which the first
 synchronizer flop takes the rising edge of ``pps``, and *w* the rise at which the
@@ -145,7 +168,8 @@ While ``LINK_CTRL.enable`` is 0 the link holds its NCOs, accumulators, timer and
 dump count at zero and accepts no sample. The first sample after ``enable`` is set
 starts period 0. Its rates are the initial rates from ``CARRIER_RATE_INIT``,
 ``CODE_RATE_INIT``, ``TONE_A_RATE_INIT`` and ``TONE_B_RATE_INIT``, the LFSR is loaded
-with ``PN_SEED`` and the chip register with zeros.
+with ``PN_SEED`` and the chip register with zeros. A disabled link reads zero in its
+rate, ``DUMP`` and ``DUMP_COUNT`` registers.
 
 Mixers
 ~~~~~~
@@ -197,6 +221,8 @@ Integration and dumps
 
 ``INT_LEN`` is the number of samples in a period, 800 (20 us) to 40,000 (1 ms). A
 value outside that range is taken as it is written; values below 64 are undefined.
+``INT_LEN`` written at or below a running period's count ends that period only when
+its 16-bit count wraps, so write ``INT_LEN`` while the link is disabled.
 After the last sample of a period is accumulated, the ten accumulators are copied to
 the dump registers and cleared, the dump count increments, and the link raises its
 dump strobe to the loop unit for one cycle. The prompt dump is written to the dump
@@ -211,14 +237,17 @@ Rates and their apply sample
 
 The loop unit writes rates with an apply index: the index of the first sample of
 period *n* + 2, where *n* is the period of the dump. The link holds the new rates and
-uses them from the sample whose index equals the apply index. The write lands in
+uses them from the sample whose index equals the apply index. Waiting rates keep
+waiting through a sample-path reset, which restarts the index from 0, and a newer
+write replaces them. The write lands in
 a register that is not behind the sample-strobe clock gate, so a write in a cycle
 without a sample is kept. The loop needs at most a few hundred cycles even with all
 links dumping together, while a period is at least 800 samples (2,300 cycles), so
 the apply sample always lies ahead of the write.
 
 With ``LINK_CTRL.loop_closed`` at 0 the loop unit still computes the discriminators
-and residuals, but writes no rate, and the initial rates stay.
+and residuals, but writes no rate to the link or the return, so the initial rates stay
+and a return on that link keeps its last rates (zero after the chip reset).
 
 Epoch latch
 ~~~~~~~~~~~
@@ -307,12 +336,13 @@ All sums are modulo 2\ :sup:`32`; ``carrier_error`` is the CORDIC angle,
 signed numbers are 32-bit signed::
 
     carrier_int'  = carrier_int + CARRIER_KI * carrier_error
-    carrier_rate  = CARRIER_RATE_INIT + carrier_int' + CARRIER_KP * carrier_error
+    carrier_rate  = carrier_init + carrier_int' + CARRIER_KP * carrier_error
     code_rate     = (carrier_rate * CODE_RATIO)[61:30] + CODE_K * code_error
     tone_a_rate   = (carrier_rate * TONE_A_RATIO)[61:30]
     tone_b_rate   = (carrier_rate * TONE_B_RATIO)[61:30]
 
-The ratio products are unsigned 32 by 32 bits. ``carrier_int`` is kept per link and
+``carrier_init`` is the ``CARRIER_RATE_INIT`` that the link took at its enable. The
+ratio products are unsigned 32 by 32 bits. ``carrier_int`` is kept per link and
 cleared when the link is disabled or reset. When the link is the return link and the
 return is enabled, the return gets::
 
@@ -338,15 +368,17 @@ links' copies, and produces one output sample for each input sample, whether or 
 the return is enabled. Its NCOs are a carrier NCO with a 62-bit fraction, a code NCO
 with LFSR and chip register, and two tone NCOs, all stepped as under NCO and Link.
 
-With the return disabled the NCOs hold and the output is zero. While enabled, each
-output sample is::
+With the return disabled the NCOs hold and the output is zero. A disabled return
+still latches its held phases on the epoch sample and puts written rates into use on
+their apply sample. While enabled, each output sample is::
 
     b      = (prompt ? -128 : 128) + (cos_lut(tone_a) >>> 1) + (cos_lut(tone_b) >>> 1)
     dac_i  = (b * cos_lut(carrier)) >>> 5
     dac_q  = (b * sin_lut(carrier)) >>> 5
 
 where each table index is the upper six bits of that NCO's fraction, and ``b`` is
-9-bit signed. The results are 10-bit signed.
+9-bit signed. The results are 10-bit signed. Output sample *k* uses the NCO states
+before the step of sample *k*.
 
 Rates from the loop unit are used from the sample whose index equals their apply
 index.
@@ -357,7 +389,9 @@ Results), the return loads its code NCO, LFSR, chip register and both tone NCOs 
 state that the selected link latched on that same sample, and steps from there. From
 then on its code and tones equal the link's prompt code and tones, because both use
 the same rates from the same samples. The carrier is not realigned; it stays coherent
-because its rate is the exact product and never rounded.
+because its rate is the exact product and never rounded. On the realignment sample the
+output and the return's latched phases use the loaded state. A return link at or above
+``LINK_COUNT`` gets no rates, and a realignment loads zeros.
 
 The local phases for the phase measurement are the return's carrier, code, tone A and
 tone B phases, latched on the epoch sample like a link's.
@@ -432,7 +466,8 @@ word  contents
 3     ``{16'b0, wide_lane[47:0]}``
 ====  =================================================================
 
-``epoch_count`` counts the epochs that were scored, from 0 after a measurement reset;
+A link's words 1 to 3 are written before its first candidate read, and word 0 after
+its last. ``epoch_count`` counts the epochs that were scored, from 0 after a measurement reset;
 word 0 carries the count before the increment, so the first epoch after the reset
 writes 0 and ``EPOCH_COUNT`` then reads 1.
 When the last link's words are written, the results-ready flag rises and stays set
@@ -478,7 +513,12 @@ word is two 32-bit halves, written with the macro's bit mask.
   read-refused bit; a host write is dropped and sets the sticky write-refused bit.
   The scorer is never stalled. Outside a pass, host access works normally.
 * Dump SRAMs and the results SRAM: the unit's write wins a collision, and the host
-  access waits for at most two cycles.
+  access waits for at most two cycles at a dump SRAM and three at the results SRAM.
+
+With *T* the cycle in which the epoch sample reaches ``phase_meas``, the pass's last
+cycle is *T* + 51 + 256 x ``NUM_LINKS`` (*T* + 819 at three links). A candidate access
+is refused when its request, in the cycle that begins at rise *h* + 3 (Interrupt), falls
+in *T* + 1 to *T* + 47 + 256 x ``NUM_LINKS``, the cycle of the last candidate read.
 
 SRAM read data is registered at the macro's pins and is valid two cycles after the
 request cycle.
@@ -557,8 +597,10 @@ must therefore:
 ``irq`` is low while the chip reset acts and in the first cycle after it, because every
 source flop is cleared asynchronously and none can be set at the first rise. The
 measurement reset clears the flag and leaves ``ERRORS``, which only the chip reset and
-``ERRORS`` writes clear, so in release 1.2 ``irq`` stays high through it while a bit is
-set. Under that reset no epoch is an overrun and no candidate access is refused. The
+``ERRORS`` writes clear. A pass that ends in the cycle that begins at *h* + 3 of a
+measurement-reset write, or earlier, has the flag cleared at *h* + 4, and a pass still
+running is ended by the reset and sets no flag. The reset leaves ``ERRORS`` set, so in
+release 1.2 ``irq`` stays high through it while a bit is set. Under that reset no epoch is an overrun and no candidate access is refused. The
 sample-path and link resets touch no source. In MBIST an epoch sets
 ``ERRORS.epoch_overrun``, which raises ``irq`` in release 1.2, and host memory accesses
 return zero with ``STATUS.mbist_busy`` and set no refused bit. The ``irq`` pad has no
@@ -586,9 +628,10 @@ link *k*           the link's NCOs, accumulators, dumps,     reads of the link's
                    timer, dump count, rates and epoch        SRAM return zero with
                    latch, its pending dump and loop          ``STATUS.link_busy[k]``; writes are dropped
                    integrator in the loop unit
-measurement        ``phase_meas``: epoch counter, epoch      reads of the candidate and results SRAMs
-                   count, pass state, result pointer,        return zero with ``STATUS.meas_busy``;
-                   results-ready flag                        writes are dropped
+measurement        ``phase_meas``: epoch count, pass state,  reads of the candidate and results SRAMs
+                   result pointer, results-ready flag        return zero with ``STATUS.meas_busy``;
+                   (``SCORE_SPAN`` and ``SCORE_FILL`` keep   writes are dropped
+                   their values)
 =================  ========================================  ==========================================
 
 A link in reset takes no sample. Settings registers in ``reg_file`` keep their values
