@@ -2,7 +2,7 @@
 set -euo pipefail
 
 if [ $# -lt 3 ]; then
-  echo "usage: tools/sim.sh scan|scan-irq|xcheck rtl|NETLIST LOG [PLUSARGS]" >&2
+  echo "usage: tools/sim.sh scan|scan-irq|xcheck|rates rtl|NETLIST LOG [PLUSARGS]" >&2
   exit 2
 fi
 bench=$1
@@ -14,6 +14,7 @@ case $bench in
   scan) top=scan_shift_tb; benches=tb/scan_shift_tb.sv ;;
   scan-irq) top=scan_irq_tb; benches="tb/scan_shift_tb.sv tests/scan/scan_irq_tb.sv" ;;
   xcheck) top=xcheck_tb; benches=tb/xcheck_tb.sv ;;
+  rates) top=rates_tb; benches="model/xpdr_model_pkg.sv tb/rates_tb.sv" ;;
   *) echo "sim: no bench named $bench" >&2; exit 2 ;;
 esac
 
@@ -50,9 +51,14 @@ poppy sim --top $top $options --threads $threads --build-threads $threads \
   --timescale 1ns/1ps +define+FUNCTIONAL $benches $sources $models "$@" > "$log" 2>&1 || status=$?
 
 # VERDICT
-# A run passes only with exit status 0 and the bench's own closing line.
-grep -E '^(ERROR|FATAL)|^(scan shift|xcheck): [0-9]+ passed' "$log" || true
+# A run passes only with exit status 0 and the bench's own closing line, which for the
+# rates bench is its last line.
+grep -E '^(ERROR|FATAL)|^(scan shift|xcheck): [0-9]+ passed|^BENCH (PASS|FAIL)' "$log" || true
 echo "sim: $bench on $design, exit $status, $((SECONDS - start)) s, log in $log"
-if [ $status -ne 0 ] || ! grep -Eq '^(scan shift|xcheck): [0-9]+ passed, 0 failed$' "$log"; then
+if [ $status -ne 0 ]; then
   exit 1
 fi
+case $bench in
+  rates) [ "$(tail -n 1 "$log")" = "BENCH PASS" ] || exit 1 ;;
+  *) grep -Eq '^(scan shift|xcheck): [0-9]+ passed, 0 failed$' "$log" || exit 1 ;;
+esac
