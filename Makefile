@@ -618,6 +618,7 @@ signoff-scripts-xpdr_125:
 	$(MAKE) grade-equiv grade-irq-arrivals grade-corner-timing grade-timing-bar-case grade-closure-case
 	$(MAKE) grade-bench-115 grade-bench-83 grade-bench-case grade-bist-enable-case
 	$(MAKE) grade-mbist-enable grade-mbist-enable-case grade-held-nets-case
+	$(MAKE) rates-bench RATES_SOURCE=$(GRADE_SRC) RATES_FLAGS=+period_ns=8.0 RATES_OUT=build/testsims/rates_125
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
 
 # The derivative keeps its own constraints in the closure report, like the grade.
@@ -633,6 +634,7 @@ signoff-scripts-xpdr_4link:
 	$(MAKE) derivative-equiv derivative-irq-arrivals derivative-corner-timing derivative-timing-bar-case derivative-regions derivative-regions-case
 	$(MAKE) derivative-bench-r12 derivative-bench-case derivative-bist-enable-case
 	$(MAKE) derivative-mbist-enable derivative-mbist-enable-case derivative-held-nets-case
+	$(MAKE) rates-bench RATES_SOURCE=$(DERIVATIVE_SRC) RATES_OUT=build/testsims/rates_4link
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(DERIVATIVE_FLOW) IRQ_SIGNOFF=$(DERIVATIVE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr4link_func.sdc
 
 # HAND-OFF FOLDER
@@ -798,12 +800,12 @@ grade-front: grade-source tables
 # +period_ns. At 8.695 ns on the three-link sources its irq_sources log must equal the
 # locked bench's, the simulator's closing lines aside. At 8.3 ns, where the locked run
 # had one error, the grade's sources must pass, and at 8.0 ns the RTL without ECO 2's
-# irq change (ECO2_OFF) must fail.
+# irq change (ECO2_OFF, irq from the results-ready flag alone) must fail.
 GRADE_BENCH := $(GRADE_BUILD)/bench
 GRADE_BENCH_PATCH ?= $(GRADE)/bench.patch
 GRADE_BENCH_LOG = $(1)/bench/run.test=irq_sources.log
 GRADE_BENCH_TRIM = grep -v '^- '
-ECO2_OFF := --reverse eco/eco2/rtl.patch
+ECO2_OFF := tests/cases/irq_results_only/rtl.patch
 
 .PHONY: grade-bench-115 grade-bench-83 grade-bench-case
 

@@ -10,9 +10,7 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument('--out', required=True)
-parser.add_argument('--reverse', action='append', default=[],
-                    help='a patch to take back from the copy before the others are applied')
-parser.add_argument('patches', nargs='*')
+parser.add_argument('patches', nargs='+')
 args = parser.parse_args()
 
 out = Path(args.out)
@@ -23,12 +21,12 @@ for folder in ('rtl', 'model', 'tb'):
     shutil.copytree(folder, out / folder)
 shutil.copy('design.json', out / 'design.json')
 
-for patch, flags in [(patch, ['-R']) for patch in args.reverse] + [(patch, []) for patch in args.patches]:
+for patch in args.patches:
     with open(patch) as handle:
-        result = subprocess.run(['patch', '-p1', '-s', '--no-backup-if-mismatch', '-d', str(out)] + flags,
+        result = subprocess.run(['patch', '-p1', '-s', '--no-backup-if-mismatch', '-d', str(out)],
                                 stdin=handle, capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit(f'eco source: {patch} does not {"come off" if flags else "apply"}:\n{result.stdout}{result.stderr}')
+        sys.exit(f'eco source: {patch} does not apply:\n{result.stdout}{result.stderr}')
 
 # PATHS
 # The copy's design.json names files from the project's root, as sign-off reads it.
@@ -46,5 +44,4 @@ design['files'] = [moved(path) for path in design['files']]
 design['bench']['files'] = [moved(path) for path in design['bench']['files']]
 design['model'] = moved(design['model'])
 (out / 'design.json').write_text(json.dumps(design, indent=2) + '\n')
-taken_back = f', {len(args.reverse)} taken back' if args.reverse else ''
-print(f'eco source: {len(args.patches)} patches applied{taken_back} in {out}')
+print(f'eco source: {len(args.patches)} patches applied in {out}')

@@ -17,8 +17,21 @@ source flow/lib/scan_stitch.tcl
 flow_check_constraints
 
 # REPAIR
+# Case analysis holds scan_en and test_mode, so repair would see no slew on their nets
+# and split them with its smallest buffers, which the scan-enable tree's dont_touch after
+# the clock tree then keeps from every later repair. The constraints' case settings are
+# lifted for this one repair and put back after it.
+set handle [open $::sdc_file]
+set case_lines [regexp -all -inline -line {^set_case_analysis\s.*$} [read $handle]]
+close $handle
 estimate_parasitics -placement
+foreach line $case_lines {
+  eval [regsub {^set_case_analysis\s+\S+\s+} $line {unset_case_analysis }]
+}
 repair_design
+foreach line $case_lines {
+  eval $line
+}
 if {$::place_repair_timing} {
   repair_timing -setup -setup_margin $::place_setup_margin
 }
