@@ -11,6 +11,7 @@ module link
   input  logic        freeze,
   input  logic        epoch_hold,
   output logic        active,
+  output logic        started,       // a sample was taken since the start
   input  logic        rate_we,
   input  link_rates_t rates,
   output logic        dump_strobe,
@@ -70,7 +71,6 @@ module link
   logic latch_clk;
   logic rate_clk;
   logic pending_clk;
-  logic started;                 // a sample was taken since the start
   logic apply_next;              // the next sample takes the pending rates
 
   clock_gate u_step_gate (
@@ -123,13 +123,17 @@ module link
   );
 
   // PENDING RATES
-  // Sample indexes are consecutive while the link runs, so the compare is made one
-  // sample ahead and kept out of the NCO adders' path.
+  // The apply index is compared a cycle ahead, with the index of the next sample and
+  // the pending rates as they will stand, and the result is registered to keep the
+  // compare out of the NCO adders' path. Between samples the sample copy already
+  // shows the next index, the restarted one too, because the bus has no sample for
+  // two cycles after a sample-path reset.
   link_rates_t pending;
   logic        pending_valid;
+  logic        pending_valid_next;
+  logic [15:0] pending_index_next;
+  logic [15:0] index_ahead;
   logic        apply_match;
-
-  assign apply_match = pending_valid && sample.index + 16'd1 == pending.apply_index;
 
   always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,15 +143,29 @@ module link
     end
   end
 
+  always_comb begin
+    if (!active) begin
+      pending_valid_next = 1'b0;
+    end else if (rate_we) begin
+      pending_valid_next = 1'b1;
+    end else if (take && started && apply_next) begin
+      pending_valid_next = 1'b0;
+    end else begin
+      pending_valid_next = pending_valid;
+    end
+  end
+
+  assign pending_index_next = rate_we ? rates.apply_index : pending.apply_index;
+  assign index_ahead = sample.index + 16'(sample.valid);
+  assign apply_match = pending_valid_next && index_ahead == pending_index_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-    end else if (!active) begin
-      pending_valid <= 1'b0;
-    end else if (rate_we) begin
-      pending_valid <= 1'b1;
-    end else if (take && started && apply_next) begin
-      pending_valid <= 1'b0;
+      apply_next <= 1'b0;
+    end else begin
+      pending_valid <= pending_valid_next;
+      apply_next <= apply_match;
     end
   end
 
@@ -294,17 +312,14 @@ module link
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-      apply_next <= 1'b0;
       period_count <= '0;
       next_apply_index <= '0;
     end else if (clear) begin
       started <= 1'b0;
-      apply_next <= 1'b0;
       period_count <= '0;
       next_apply_index <= '0;
     end else begin
       started <= 1'b1;
-      apply_next <= apply_match;
       if (period_end) begin
         period_count <= '0;
         next_apply_index <= sample.index + cfg.int_len + 16'd1;

@@ -9,6 +9,7 @@ module loop_unit
   input  logic                 scan_en,
   input  link_cfg_t            cfg [NUM_LINKS],
   input  logic [NUM_LINKS-1:0] link_active,
+  input  logic [NUM_LINKS-1:0] link_started,
   input  logic [NUM_LINKS-1:0] dump_strobe,
   input  dump_t                dump [NUM_LINKS],
   input  logic [15:0]          dump_apply_index [NUM_LINKS],
@@ -106,7 +107,6 @@ module loop_unit
 
   // SERVED LINK
   logic               served_closed;
-  logic [31:0]        served_rate_init;
   logic [31:0]        served_code_ratio;
   logic [31:0]        served_tone_a_ratio;
   logic [31:0]        served_tone_b_ratio;
@@ -123,7 +123,6 @@ module loop_unit
 
   always_comb begin
     served_closed = cfg[0].loop_closed;
-    served_rate_init = cfg[0].carrier_rate_init;
     served_code_ratio = cfg[0].code_ratio;
     served_tone_a_ratio = cfg[0].tone_a_ratio;
     served_tone_b_ratio = cfg[0].tone_b_ratio;
@@ -138,7 +137,6 @@ module loop_unit
     for (int k = 1; k < NUM_LINKS; k++) begin
       if (link == 2'(k)) begin
         served_closed = cfg[k].loop_closed;
-        served_rate_init = cfg[k].carrier_rate_init;
         served_code_ratio = cfg[k].code_ratio;
         served_tone_a_ratio = cfg[k].tone_a_ratio;
         served_tone_b_ratio = cfg[k].tone_b_ratio;
@@ -296,10 +294,12 @@ module loop_unit
       .gclk        (tone_b_residual_clk)
     );
 
-    // the integrator gate stays open while the link is inactive, which holds the clear
+    // The integrator holds the initial carrier rate plus carrier_int. Its gate stays
+    // open until the link's first sample, so it takes CARRIER_RATE_INIT in the same
+    // cycle as the link, and a later write waits for the next enable.
     clock_gate u_integrator_gate (
       .clk         (clk),
-      .enable      ((at[INTEGRATOR_STEP] && ours) || !link_active[k]),
+      .enable      ((at[INTEGRATOR_STEP] && ours) || !link_started[k]),
       .test_enable (scan_en),
       .gclk        (integrator_clk)
     );
@@ -333,8 +333,8 @@ module loop_unit
     always_ff @(posedge integrator_clk or negedge rst_n) begin
       if (!rst_n) begin
         integrator_held <= '0;
-      end else if (!link_active[k]) begin
-        integrator_held <= '0;
+      end else if (!link_started[k]) begin
+        integrator_held <= cfg[k].carrier_rate_init;
       end else begin
         integrator_held <= served_integrator + product;
       end
@@ -405,7 +405,7 @@ module loop_unit
   );
 
   always_ff @(posedge carrier_clk) begin
-    carrier_rate <= served_rate_init + served_integrator + product;
+    carrier_rate <= served_integrator + product;
   end
 
   // the code register first holds the code gain product, then gains the ratio product

@@ -8,7 +8,9 @@ module return_gen
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
+  input  logic                          soft_rst,      // sample-path reset
   input  sample_t                       sample,
+  input  sample_t                       sample_ahead,  // the bus copy two cycles ahead of sample
   input  logic                          enable,
   input  logic [1:0]                    select,
   input  logic                          realign_arm,
@@ -26,6 +28,7 @@ module return_gen
   // CLOCK GATES
   return_rates_t pending;
   logic epoch_sample;
+  logic apply_soon;
   logic apply_rates;
   logic valid_1;
   logic rate_clk;
@@ -35,7 +38,7 @@ module return_gen
   logic epoch_clk;
 
   assign epoch_sample = sample.valid && sample.epoch;
-  assign apply_rates = sample.valid && sample.index + 16'd1 == pending.apply_index;
+  assign apply_rates = apply_soon && !soft_rst;
 
   clock_gate u_rate_gate (
     .clk         (clk),
@@ -73,21 +76,34 @@ module return_gen
   );
 
   // RATES
-  // A write waits in its own register and moves to the rates in use after the step
-  // of the sample before its apply index, so no rate mux sits in the NCO loops. The
-  // loop unit writes hundreds of samples ahead of the apply index, so the hand-over
-  // is never missed. Both registers start at zero and the NCOs hold still until
-  // the first write.
+  // A write waits in its own register and moves to the rates in use in the cycle
+  // before its apply sample reaches this unit, so no rate mux sits in the NCO loops.
+  // The move is decided on the bus copy two cycles ahead, and the sample-path reset,
+  // which can still drop that sample on its way, blocks it in either cycle. Waiting
+  // rates stay through the reset. The loop unit writes hundreds of samples ahead of
+  // the apply index, so the hand-over is never missed. Both registers start at zero
+  // and the NCOs hold still until the first write.
   logic [CARRIER_FRAC_BITS-1:0]  carrier_rate;
   logic [FRAC_BITS-1:0]          code_rate;
   logic [FRAC_BITS-1:0]          tone_a_rate;
   logic [FRAC_BITS-1:0]          tone_b_rate;
+  logic [15:0]                   pending_index_next;
 
   always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
       pending <= rates;
+    end
+  end
+
+  assign pending_index_next = rate_we ? rates.apply_index : pending.apply_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_soon <= 1'b0;
+    end else begin
+      apply_soon <= sample_ahead.valid && !soft_rst && sample_ahead.index == pending_index_next;
     end
   end
 
@@ -104,7 +120,6 @@ module return_gen
       tone_b_rate <= pending.tone_b;
     end
   end
-
 
   // REALIGNMENT
   logic        armed;

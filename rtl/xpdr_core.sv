@@ -116,6 +116,7 @@ module xpdr_core
   // LINKS
   link_cfg_t   link_cfg [NUM_LINKS];
   logic [NUM_LINKS-1:0] link_active;
+  logic [NUM_LINKS-1:0] link_started;
   logic [NUM_LINKS-1:0] dump_strobe;
   dump_t       dump [NUM_LINKS];
   logic [15:0] dump_apply_index [NUM_LINKS];
@@ -142,6 +143,7 @@ module xpdr_core
       .freeze           (mbist_freeze),
       .epoch_hold       (epoch_hold),
       .active           (link_active[k]),
+      .started          (link_started[k]),
       .rate_we          (rate_we[k]),
       .rates            (new_rates),
       .dump_strobe      (dump_strobe[k]),
@@ -181,6 +183,7 @@ module xpdr_core
     .scan_en          (scan_en),
     .cfg              (link_cfg),
     .link_active      (link_active),
+    .link_started     (link_started),
     .dump_strobe      (dump_strobe),
     .dump             (dump),
     .dump_apply_index (dump_apply_index),
@@ -211,7 +214,9 @@ module xpdr_core
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .soft_rst     (sample_rst),
     .sample       (return_sample),
+    .sample_ahead (meas_sample),
     .enable       (return_enable),
     .select       (return_select),
     .realign_arm  (realign_arm),
