@@ -16,9 +16,9 @@ VIEW_SCRIPTS := flow/lib/run_views.tcl $(FLOW_DESIGN)/views.tcl
 FLOW_LIB := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl)))
 FLOW_CHIP := $(filter-out $(VIEW_SCRIPTS),$(sort $(wildcard $(FLOW_DESIGN)/*.tcl)))
 # Scripts of the stages after placement; the floorplan and placement don't read them.
-FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_checks.tcl clock_trunk.tcl \
+FLOW_LATE := $(addprefix flow/lib/,run_cts.tcl run_route.tcl run_finish.tcl clock_trunk.tcl \
   clock_straps.tcl corner_timing.tcl spares.tcl \
-  hooks.tcl legalize.tcl modes.tcl sram_diodes.tcl) $(addprefix $(FLOW_DESIGN)/,clock.tcl route.tcl eco.tcl)
+  hooks.tcl modes.tcl sram_diodes.tcl) $(addprefix $(FLOW_DESIGN)/,clock.tcl route.tcl eco.tcl)
 FLOW_EARLY := $(filter-out $(FLOW_LATE),$(FLOW_LIB) $(FLOW_CHIP))
 GDS_SCRIPTS := flow/lib/make_gds.sh flow/lib/merge_gds.py flow/lib/metal_fill.py
 MODE_SDCS := constraints/xpdr_shift.sdc
@@ -275,7 +275,7 @@ rates-bench-case: tables
 	    echo "rates-bench-case: $$test passed on the unmended RTL"; exit 1; fi; \
 	  grep -q '^BENCH FAIL' $(RATES_CASE)/$$test.log || \
 	    { tail -3 $(RATES_CASE)/$$test.log; echo "rates-bench-case: $$test failed, but not in the bench"; exit 1; }; \
-	  grep -m 3 -E '^(ERROR|FAIL)' $(RATES_CASE)/$$test.log; done
+	  grep -m 3 '^BENCH FAIL' $(RATES_CASE)/$$test.log; done
 	@echo "rates-bench-case: both runs fail on the unmended RTL, as they must"
 
 ci: front flow-ci equiv early pad-load pad-load-case rates-bench rates-bench-case grade-ci grade-bench-case \
