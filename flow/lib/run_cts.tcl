@@ -25,10 +25,12 @@ source flow/lib/modes.tcl
 flow_read_modes
 
 # SCAN ENABLE TREE
-# The tree is held as built, since repair would take it for plain logic.
+# The tree is held as built, since repair would take it for plain logic. Placement
+# already holds it, so the hold is lifted for the swap of its trunk levels.
 set trunk_master [[ord::get_db] findMaster $::scan_enable_trunk_buffer]
 foreach inst [flow_insts {^scan_en_tree_\d+_\d+$}] {
   if {[lindex [split [$inst getName] _] 3] >= $::scan_enable_trunk_level} {
+    $inst setDoNotTouch 0
     $inst swapMaster $trunk_master
   }
   $inst setDoNotTouch 1

@@ -32,6 +32,20 @@ repair_design
 foreach line $case_lines {
   eval $line
 }
+
+# With the case settings back, the timer again sees no slew on the scan-enable nets, so
+# repair_timing would size their buffers down for area. The nets and their buffers are
+# held from here on, as the clock tree stage holds the tree.
+source flow/lib/clock_checks.tcl
+foreach net [flow_scan_enable_nets] {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 if {$::place_repair_timing} {
   repair_timing -setup -setup_margin $::place_setup_margin
 }
@@ -55,6 +69,19 @@ foreach cap $caps {
   create_blockage -region [lrange $cap 0 3] -max_density [lindex $cap 4]
 }
 flow_check_supply_pins
+
+# REPAIR AFTER LEGALIZATION
+# The repair rebuilds logic whose new cells can land far from the pins they join, which
+# legalization leaves as it is (in one trial an a21oi_1 drove 0.12 pF at 1.6 ns slew and
+# took the slow corner from +0.96 to -0.14 ns). The timing is repaired once more on the
+# legal placement and legalized again.
+if {$::place_repair_timing} {
+  source flow/lib/legalize.tcl
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $::place_setup_margin
+  flow_legalize
+}
 
 source flow/lib/report_timing.tcl
 flow_save place
