@@ -353,6 +353,27 @@ proc flow_charged_net {inst held_driver} {
 }
 
 # Pins over their slew, capacitance or fanout limit, as check and pin name.
+# Slew and load violators of every mode on standard cells, as kind and pin pairs. Pads
+# face the board, and the SRAMs' outputs carry a load limit of zero in their Liberty.
+proc flow_core_limit_violators {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach mode [lmap mode [get_modes] {get_name $mode}] {
+    set_mode $mode
+    foreach {kind pin} [flow_limit_violators] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isCore]} {
+        continue
+      }
+      if {$kind ne "fanout" && [lsearch -exact $found $pin] < 0} {
+        lappend found $kind $pin
+      }
+    }
+  }
+  set_mode [lindex [lmap mode [get_modes] {get_name $mode}] 0]
+  return $found
+}
+
 proc flow_limit_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4

@@ -102,44 +102,64 @@ if {[info exists ::corner_repair] && $::corner_repair} {
   flow_read_corner_parasitics route_before_repair
   flow_report_modes route_before_repair
 
-  global_route -start_incremental
-  # Slew and load first, on each corner's parasitics. A net that case analysis holds
-  # constant carries no slew in the timer, so repair passes it by; the sign-off still
-  # judges it. A design that sets ::held_net_repair repairs those nets once more with
-  # the case settings off, and one that lists ::held_port_trees gives the buffers and
-  # inverters that fan those ports out drive 4 at least.
-  repair_design -slew_margin $::design_margin -cap_margin $::design_margin {*}[flow_hook repair_design_options]
-  if {[info exists ::held_net_repair] && $::held_net_repair} {
-    flow_repair_held_nets $reports/held_nets.txt
-  }
-  if {[info exists ::held_port_trees]} {
-    foreach port $::held_port_trees {
-      flow_strengthen_port_tree $port
+  # The incremental route after the repair can lengthen a net past its limits (a buf_1
+  # of the grade went from 0.18 to 0.39 pF this way), so a second pass repairs slew and
+  # load on the parasitics of the new route when a core pin is over, and no pin of the
+  # core may stay over. Pad pins face the board and are judged apart.
+  set over {}
+  foreach pass {1 2} {
+    if {$pass == 2} {
+      set over [flow_core_limit_violators]
+      if {[llength $over] == 0} {
+        break
+      }
+      puts "route limits: [expr {[llength $over] / 2}] core pins over after the repair: $over"
     }
-  }
-  repair_timing -setup -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
-  flow_legalize
-  global_connect
-  global_route -end_incremental
-  detailed_route -output_drc $reports/route_drc.rpt \
-    -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
-  set violations [check_antennas -report_file $reports/route_antenna.rpt]
-  if {$violations > 0} {
-    repair_antennas $::antenna_cell -ratio_margin $::antenna_ratio_margin
+
+    global_route -start_incremental
+    # Slew and load first, on each corner's parasitics. A net that case analysis holds
+    # constant carries no slew in the timer, so repair passes it by; the sign-off still
+    # judges it. A design that sets ::held_net_repair repairs those nets once more with
+    # the case settings off, and one that lists ::held_port_trees gives the buffers and
+    # inverters that fan those ports out drive 4 at least.
+    repair_design -slew_margin $::design_margin -cap_margin $::design_margin {*}[flow_hook repair_design_options]
+    if {$pass == 1} {
+      if {[info exists ::held_net_repair] && $::held_net_repair} {
+        flow_repair_held_nets $reports/held_nets.txt
+      }
+      if {[info exists ::held_port_trees]} {
+        foreach port $::held_port_trees {
+          flow_strengthen_port_tree $port
+        }
+      }
+      repair_timing -setup -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
+    }
     flow_legalize
     global_connect
+    global_route -end_incremental
     detailed_route -output_drc $reports/route_drc.rpt \
       -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
     set violations [check_antennas -report_file $reports/route_antenna.rpt]
-  }
-  flow_verdict antenna_after_corner_repair [expr {$violations == 0}] "$violations nets"
-  flow_check_supply_pins
-  flow_save route
-  flow_check_route $reports/route_drc.rpt $::build_dir/route.def
+    if {$violations > 0} {
+      repair_antennas $::antenna_cell -ratio_margin $::antenna_ratio_margin
+      flow_legalize
+      global_connect
+      detailed_route -output_drc $reports/route_drc.rpt \
+        -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
+      set violations [check_antennas -report_file $reports/route_antenna.rpt]
+    }
+    flow_verdict antenna_after_corner_repair [expr {$violations == 0}] "$violations nets"
+    flow_check_supply_pins
+    flow_save route
+    flow_check_route $reports/route_drc.rpt $::build_dir/route.def
 
-  flow_corner_parasitics route
-  flow_read_corner_parasitics route
-  flow_report_modes route_repair
-  set ::stage route_repair
-  source flow/lib/report_timing.tcl
+    flow_corner_parasitics route
+    flow_read_corner_parasitics route
+    flow_report_modes route_repair
+    set ::stage route_repair
+    source flow/lib/report_timing.tcl
+  }
+  set over [flow_core_limit_violators]
+  flow_verdict route_limits [expr {[llength $over] == 0}] \
+    "[expr {[llength $over] / 2}] core pins over their slew or load limit on the final parasitics $over"
 }
