@@ -1,11 +1,14 @@
 Release history
 ===============
 
-Releases 1.0 to 1.2 share one layout with ``clk`` at 115 MHz (8.695 ns). Release 1.0 was
-laid out from the RTL frozen at commit 43e41e4, and releases 1.1 and 1.2 are ECOs on its
-database. Release 2.0 is the 125 MHz grade, the same function laid out anew at 8.0 ns.
-Release 3.0 is the four-link derivative, release 1.2's function with four links and seven
-SRAM macros at 115 MHz, laid out anew on a larger die.
+Releases 1.3, 2.1 and 3.1 are the three configurations laid out anew from the mended RTL:
+three links at 115 MHz, the 125 MHz grade and the four-link derivative. Releases 1.0 to
+1.2 share one layout with ``clk`` at 115 MHz (8.695 ns). Release 1.0 was laid out from
+the RTL frozen at commit 43e41e4, and releases 1.1 and 1.2 are ECOs on its database.
+Release 2.0 is the 125 MHz grade, the same function laid out anew at 8.0 ns. Release 3.0
+is the four-link derivative, release 1.2's function with four links and seven SRAM macros
+at 115 MHz, laid out anew on a larger die. The make targets named in the sections of
+releases 1.0 to 3.0 are those of commit d7c1657, where they still run.
 No release is signed off, because the ``signoff`` command counts only SIGNOFF PASS and
 every configuration has at least the ``spi_miso`` item open.
 
@@ -26,6 +29,35 @@ beyond 10 pF (run record "Closure").
 
 A release lets no row stay open, so every release run so far has ended SIGNOFF FAIL on
 this item.
+
+Releases 1.3, 2.1 and 3.1
+-------------------------
+
+Verification of releases 1.2 and 3.0 found two faults in how the links and the return
+take their rates, a DAC pad on the north midline and a false reason on the SPI reset
+crossing. The first two need new registers, and the spare sets of releases 1.0 to 1.2
+hold no flip-flop, so every configuration is laid out anew from synthesis (run record
+"Releases 1.3, 2.1 and 3.1").
+
+* The carrier loop adds the ``CARRIER_RATE_INIT`` that the link took at its enable, so
+  a host write of an initial rate while the link runs waits for the next enable.
+* The link and the return put waiting rates into use only on the sample whose index
+  equals their apply index, also across a sample-path reset.
+* The north edge holds every DAC pad in its east half, with VSS in the middle slot, and
+  the floorplan check's north rule is as strict as the south one.
+* The crossing rows of the SPI frame logic name their registers, with reasons that hold
+  when the chip reset ends in mid-frame.
+* ``rtl/`` holds release 1.2's function (ECO 1's and ECO 2's RTL changes folded in) with
+  these mends. The three-link flow takes the grade's settings (40 spare sets with a
+  flip-flop before routing, 0.1 ns setup margin, corner and held-net repair, the 5%
+  bar). Placement holds the repaired scan-enable nets and repairs again after
+  legalization, and the route stage repairs slew and load once more on its final
+  parasitics.
+* ``tb/rates_tb.sv``, a bench of the project's own, drives both rate cases. It runs as
+  the sign-off's extra bench in each configuration and in ``make rates-bench``, and
+  fails on the RTL before the mend (``make rates-bench-case``).
+
+.. results of releases 1.3, 2.1 and 3.1: filled from their sign-off runs
 
 Release 3.0, the four-link derivative
 -------------------------------------
@@ -281,21 +313,20 @@ Building and checking
 ---------------------
 
 ``make ci`` is the test command that CI runs. It checks the generated tables and runs
-the sign-off command on the lock, the design and the bench with its mutants. It runs the
-flow through placement with its floorplan and scan checks and their bad cases, proves
-the placed netlist equal to the RTL, runs the early sign-off checks on the placed design,
-and checks the board load on every output pad against its tables (``make pad-load``)
-with its bad cases. The ECOs and the grade are covered as follows.
+the sign-off command on the lock, the design and the bench with its mutants, the
+rate-handover bench among them (``make front``). It runs the three-link flow through
+placement with its floorplan and scan checks and their bad cases, the north pad rule's
+among them, proves the placed netlist equal to the RTL, runs the early sign-off checks on
+the placed design, and checks the board load on every output pad against its tables
+(``make pad-load``) with its bad cases. It also covers the following.
 
-* ECO 1: it checks the lock (``make eco1-lock``) and shows ECO 1's bench failing on
-  release 1.0's RTL (``make eco1-bench-case``).
-* ECO 2: it applies the four patches to a copy, runs the sign-off command on its lock,
-  design and bench (``make eco2-ci``), and shows ECO 2's bench failing on release 1.1's
-  RTL (``make eco2-bench-case``). ECO 2's bench holds ECO 1's change as well, so ECO 1's
-  mutants and coverage were left to the whole sign-off.
+* Rate handover: ``tb/rates_tb.sv`` on the three-link sources (``make rates-bench``), and
+  on the RTL with the rate mend taken back, where both its runs must fail (``make
+  rates-bench-case``).
 * 125 MHz grade: it applies the grade's patches to a copy, the bench patch among them,
   runs the sign-off command on its lock, design and bench at 8.0 ns (``make grade-ci``),
-  and shows the grade's bench failing on release 1.1's RTL (``make grade-bench-case``).
+  and shows the grade's bench failing on the RTL without ECO 2's irq change (``make
+  grade-bench-case``).
 * Four-link derivative: it runs the sign-off command on the derivative's lock, design and
   bench at four links (``make derivative-ci``), the floorplan check on its placed design
   (``make derivative-check-floorplan``) and the early sign-off checks on it (``make
@@ -303,61 +334,49 @@ with its bad cases. The ECOs and the grade are covered as follows.
 * It shows the sign-off scheduler rejecting failed runs and a run with no memory for its
   own peak (``make signoff-schedule-case``).
 
-From a clean checkout with an empty HOME, CI took 13 minutes 44 seconds at commit
-df8e3bf, beside sign-off run M (run record "Release 3.0 run"); 9 minutes 54 seconds at
-5557c9a, beside the grade's release run; 15 minutes at a126a2e on
-an earlier machine.
+``make source`` writes the copy of the sources that the three-link configuration reads:
+the RTL as it stands, with ECO 1's and ECO 2's locked bench patches on the bench and the
+model. The grade and the derivative take the same bench patches and their own.
 
-``make signoff`` builds the layout of each configuration in ``SIGNOFF_CONFIGS``. These
-are release 1.0 to its GDS and hand-off views, ECO 1 on top of it, ECO 2 on top of that,
-the 125 MHz grade and the four-link derivative (``make eco1-finish``, ``eco2-finish``,
-``grade-finish`` and ``derivative-finish``, with their views and synthesis). The
-default set is all five. ``scripts/signoff_schedule.py`` then starts one sign-off run
-for each on five cores, at most two at a time. The next run starts once every running
-run has begun its DRC and the memory available holds that configuration's own peak
-(``SIGNOFF_PEAK_<level>``, from runs K and L with about 5% on top) beside what the
-running runs may still grow to. Two three-link runs fit side by side, and the
-derivative's run (25.9 GB in run M) runs alone. The target fails unless every run ends
-in SIGNOFF PASS or SIGNOFF OPEN.
+``make signoff`` builds the layout of each configuration in ``SIGNOFF_CONFIGS``: the
+three-link design, the 125 MHz grade and the four-link derivative (``make finish``,
+``grade-finish`` and ``derivative-finish``, with their views). The default set is all
+three. ``scripts/signoff_schedule.py`` then starts one sign-off run for each on five
+cores, at most two at a time. The next run starts once every running run has begun its
+DRC and the memory available holds that configuration's own peak
+(``SIGNOFF_PEAK_<level>``) beside what the running runs may still grow to. The two
+three-link runs fit side by side, and the derivative's runs alone. The target fails
+unless every run ends in SIGNOFF PASS or SIGNOFF OPEN.
 
 The project's own scripts then run on each layout with their bad cases:
 
-* scan shift and reset unknowns on the final netlist
+* scan shift and reset unknowns on the final netlist, and irq in shift
 * the IR report from the run's drop files
 * the closure report (``make closure``), with the worst paths per mode, what each
   exception covers and the clock arrivals
-* the equivalence of each ECO's netlist with its patched RTL (``make eco1-equiv`` and
-  ``eco2-equiv``)
-* the checksums of release 1.0 against commit 7bb8edf, of release 1.1 against commit
-  a32820b, of release 1.2 against commit e10c36c and of release 2.0 against commit
-  c2344c3 (``make eco1-checksums``, ``eco2-checksums``, ``release12-checksums`` and
-  ``release20-checksums``), each with a bad case
-* the splice's bad case (``make eco2-splice-case``) and the pad loads
+* the final netlist's equivalence with the RTL, the irq arrivals, the corner timing
+  against the sign-off and the flow's timing-bar and held-net cases
+* the floorplan check and its cases, and the rate-handover bench on the configuration's
+  own sources
+* the pad loads
 
 With the grade or the derivative in the list, the stricter antenna deck runs on its GDS
-beside the sign-off runs, and each one's scripts add its equivalence, irq arrivals,
-corner timing, bench schedule, MBIST enable and their cases; the derivative's add the
-band utilization (``make derivative-regions``) and its bench patch on release 1.2's and
-release 1.1's sources.
+beside the sign-off runs, and their scripts add the bench schedule, the MBIST enable and
+their cases; the derivative's add the band utilization (``make derivative-regions``) and
+its bench patch on the three-link sources.
 
-``make signoff`` runs outside CI. Run M, the derivative alone, took 1 hour 18 minutes
-with its layout built beforehand. Run K, the four other configurations under the schedule,
-took 2 hours 14 minutes from a clean checkout with the layouts built beforehand (10
-minutes), most of it in DRC, and held at most 42.9 GB with no swap.
-``SIGNOFF_FLAGS=--record`` writes the figures to ``runs/signoff.csv``.
-
-``make handoff`` then gathers every hand-off view of release 1.2, with a manifest, in
-``build/handoff``, and those of the derivative in ``build/handoff_4link``. ``HANDOFF_LEVEL=eco1`` gathers those of release 1.1,
-``HANDOFF_LEVEL=release10`` those of release 1.0, ``HANDOFF_LEVEL=grade`` those of the
-grade and ``HANDOFF_LEVEL=derivative`` those of the derivative alone (integration notes,
-Hand-off views).
+``make signoff`` runs outside CI. ``SIGNOFF_FLAGS=--record`` writes the figures to
+``runs/signoff.csv``. ``make handoff`` then gathers every hand-off view of the three-link
+layout, with a manifest, in ``build/handoff``, and those of the derivative in
+``build/handoff_4link``. ``HANDOFF_LEVEL=grade`` gathers those of the grade and
+``HANDOFF_LEVEL=derivative`` those of the derivative alone (integration notes, Hand-off
+views).
 
 Other targets:
 
-* ``make place``, ``finish``, ``eco1``, ``eco2``, ``views``, ``scan-sim``, ``xcheck``
-  and ``ir-report``
-* ``make picture`` (the placed chip, coloured by unit), ``picture-final``,
-  ``picture-eco1`` and ``picture-eco2``
+* ``make place``, ``finish``, ``views``, ``final-equiv``, ``scan-sim``, ``xcheck`` and
+  ``ir-report``
+* ``make picture`` (the placed chip, coloured by unit) and ``picture-final``
 * for the 125 MHz grade, ``make grade-<stage>`` (``synth`` to ``finish``, and
   ``views``), ``grade-equiv``, ``grade-front``, ``grade-bench-115``, ``grade-bench-83``,
   ``grade-corner-timing``, ``grade-irq-arrivals``, ``grade-mbist-enable``,
@@ -367,8 +386,15 @@ Other targets:
   ``derivative-mbist-enable``, ``derivative-regions``, ``derivative-antenna-strict``,
   ``picture-derivative`` and ``derivative-picture-placed``
 
+ECO 1 and ECO 2 (``eco/eco1`` and ``eco/eco2``: their RTL patches, layout and check
+scripts, ``scripts/eco_splice.py``, ``scripts/eco_endpoints.py``) and the checksums of
+releases 1.0 to 2.0 (``scripts/release_checksums.sh`` and the ``*.sha256`` files) are
+outside the build and CI. They run at commit d7c1657 (``make eco1-finish``,
+``eco2-finish``, ``release12-checksums`` and ``release20-checksums`` there), as do the
+configurations ``signoff/xpdr_eco1.toml`` and ``signoff/xpdr_eco2.toml``.
+
 Layout runs are pinned to a thread count (``NUM_THREADS``, 4 by default), at which they
-repeat exactly. The grade's layout came out the same at 6 and 8 threads.
+repeat exactly.
 
 Known weaknesses
 ----------------
