@@ -57,7 +57,15 @@ hold no flip-flop, so every configuration is laid out anew from synthesis (run r
   the sign-off's extra bench in each configuration and in ``make rates-bench``, and
   fails on the RTL before the mend (``make rates-bench-case``).
 
-.. results of releases 1.3, 2.1 and 3.1: filled from their sign-off runs
+Sign-off runs N (release 1.3) and O (release 2.1) were whole ``signoff run --record``
+runs on the project's build of commit 4758ee4, side by side. Both ended SIGNOFF OPEN with
+28 checks passed and ``electrical`` open on the ``spi_miso`` ``tool:`` row alone: setup
++0.624 and +0.206 ns, hold +0.124 and +0.138 ns, 36.15 and 37.53 mW, drop at 1.25 times
+that power at most 0.297% and 0.307%, DRC 0 and LVS 25 of 25. Release 3.1 was judged in
+part (run P: setup +0.474 ns, hold +0.121 ns, crossings, electrical open on the same row
+alone; lock, design, bench, coverage and mutants on its sources). No whole ``make
+signoff`` on a clean checkout and no release run were made (run record "Releases 1.3,
+2.1 and 3.1", Not run).
 
 Release 3.0, the four-link derivative
 -------------------------------------
@@ -461,6 +469,11 @@ Mutants and proofs
   link 1's dump memory ``request_we`` stuck at 0 and the age counter's saturation term.
   The derivative's bench file ``tb/derivative_tb.sv``, added after run M, catches the
   third; the other two change no pin in the twelve runs (run record "Release 3.0 run").
+* In releases 1.3 and 2.1 a fourth mutant survives, the loop unit's ``kept`` stuck at 1
+  (a link that leaves the active state keeps the dump in flight). It changes the pins
+  only when a link is disabled during its own loop update with the return on it, and
+  neither the locked bench nor ``tb/rates_tb.sv`` drives that case; it needs a better
+  test. The four-link draw does not hold it.
 * At four links ``mbist_faults`` never faults link 3's dump SRAM, so a chip whose
   ``MBIST_STATUS`` bit 11 never sets would pass (design review D7). No test covers it.
 * The rtl check is not a full proof. 348 of 32,502 compare points, in the links' carrier

@@ -6,6 +6,8 @@ The RTL is frozen at commit 43e41e4 (run record "RTL freeze").
 The RTL of release 1.1 is release 1.0's with the patch of ECO 1 (run record "ECO 1"),
 and that of release 1.2 release 1.1's with the patch of ECO 2 (run record "ECO 2").
 Release 3.0's is release 1.2's with ``NUM_LINKS`` at 4 (run record "Release 3.0 run").
+From release 1.3 on, ``rtl/`` holds release 1.2's function with the rate mends, and the
+grade and the derivative patch it (run record "Releases 1.3, 2.1 and 3.1").
 
 ``signoff.csv`` is generated: the sign-off command wrote its ``xpdr`` rows with
 ``--record`` in run F (``make signoff SIGNOFF_FLAGS=--record``, run record "Closure") and
@@ -14,7 +16,8 @@ and in run H, which also wrote the ``xpdr_eco2`` rows (run record "ECO 2"), and 
 which wrote the ``xpdr_125`` rows (run record "125 MHz grade"). Run K wrote all four
 configurations' rows; those of releases 1.0 to 1.2 came out unchanged and those of
 ``xpdr_125`` new (run record "Release 2.0 run"). Run M wrote the ``xpdr_4link`` rows
-(run record "Release 3.0 run").
+(run record "Release 3.0 run"). Runs N and O rewrote the ``xpdr`` and ``xpdr_125`` rows
+for releases 1.3 and 2.1 (run record "Releases 1.3, 2.1 and 3.1").
 Its check ``record`` holds later runs to it.
 
 One row per run that reached a stage and decided something. Slacks are at the slow
@@ -439,4 +442,55 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - 
      - main and density decks, 0
      - 68,760 synthesized
+     - die 7.49 mm2
+   * - placement trials, three links and grade (`016 <016_release13.rst>`_)
+     - 06e9a50 to 79612d9
+     - three links routed (held nets 0 over after the case lift); grade stopped at the bar
+     - +0.874 (route, flow); -2.328 (grade, placed)
+     - 
+     - +0.066 (fast, flow)
+     - 
+     - 
+     - 55,577 synthesized
+     - 
+   * - layouts of the mended RTL, three configurations (`016 <016_release13.rst>`_)
+     - 4758ee4
+     - routed and filled; route_limits and held nets 0 over in all three
+     - +0.953 / +0.342 / +0.783 placed
+     - 
+     - 
+     - 
+     - router 0
+     - 55,577 / 56,845 / 68,376 synthesized
+     - 
+   * - sign-off run N, release 1.3, project's build (`016 <016_release13.rst>`_)
+     - 4758ee4
+     - whole ``signoff run --record``; SIGNOFF OPEN on electrical (``spi_miso``) alone, 28 passed
+     - +0.624
+     - 0
+     - +0.124
+     - 
+     - main, extra and density decks, 0
+     - 55,577 synthesized
+     - die 6.53 mm2
+   * - sign-off run O, release 2.1, project's build (`016 <016_release13.rst>`_)
+     - 4758ee4
+     - whole ``signoff run --record``; SIGNOFF OPEN on electrical (``spi_miso``) alone, 28 passed
+     - +0.206
+     - 0
+     - +0.138
+     - 
+     - main, extra and density decks, 0
+     - 56,845 synthesized
+     - die 6.53 mm2
+   * - run P, release 3.1, project's build (`016 <016_release13.rst>`_)
+     - 4758ee4
+     - parasitics, slack, corners, crossings, electrical; SIGNOFF PARTIAL, electrical
+       open on ``spi_miso`` alone
+     - +0.474
+     - 0
+     - +0.121
+     - 
+     - not run
+     - 68,376 synthesized
      - die 7.49 mm2

@@ -4,37 +4,37 @@ xpdr,bench_score_cycles_per_link,256
 xpdr,bench_score_fill_cycles,48
 xpdr,bench_turnaround_adc_cycles,15
 xpdr,bench_workload_cycles,44840
-xpdr,cell_area_um2,1.24418e+06
+xpdr,cell_area_um2,1.25728e+06
 xpdr,core_area_um2,3.36154e+06
 xpdr,die_area_um2,6.53482e+06
-xpdr,excepted_endpoints,17586
+xpdr,excepted_endpoints,17524
 xpdr,exceptions,24
-xpdr,hold_slack_ns,0.011782
+xpdr,hold_slack_ns,0.124203
 xpdr,max_delays_ns,73
 xpdr,period_ns,8.695
-xpdr,power_mw,34.877
-xpdr,setup_slack_ns,0.589028
-xpdr,synth_cells,55616
-xpdr,timed_endpoints,88822
-xpdr,wire_length_um,5.29912e+06
+xpdr,power_mw,36.1529
+xpdr,setup_slack_ns,0.62383
+xpdr,synth_cells,55553
+xpdr,timed_endpoints,88543
+xpdr,wire_length_um,5.25789e+06
 xpdr_125,bench_loop_latency_cycles,26
 xpdr_125,bench_score_cycles_per_link,256
 xpdr_125,bench_score_fill_cycles,48
 xpdr_125,bench_turnaround_adc_cycles,15
 xpdr_125,bench_workload_cycles,48307
-xpdr_125,cell_area_um2,1.26676e+06
+xpdr_125,cell_area_um2,1.27323e+06
 xpdr_125,core_area_um2,3.36154e+06
 xpdr_125,die_area_um2,6.53482e+06
-xpdr_125,excepted_endpoints,18134
+xpdr_125,excepted_endpoints,18072
 xpdr_125,exceptions,26
-xpdr_125,hold_slack_ns,0.119733
+xpdr_125,hold_slack_ns,0.138077
 xpdr_125,max_delays_ns,97
 xpdr_125,period_ns,8
-xpdr_125,power_mw,36.7505
-xpdr_125,setup_slack_ns,0.239854
-xpdr_125,synth_cells,57212
-xpdr_125,timed_endpoints,89329
-xpdr_125,wire_length_um,5.62389e+06
+xpdr_125,power_mw,37.5282
+xpdr_125,setup_slack_ns,0.206429
+xpdr_125,synth_cells,56821
+xpdr_125,timed_endpoints,89050
+xpdr_125,wire_length_um,5.51663e+06
 xpdr_4link,bench_loop_latency_cycles,26
 xpdr_4link,bench_score_cycles_per_link,256
 xpdr_4link,bench_score_fill_cycles,48
