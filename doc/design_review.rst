@@ -178,7 +178,7 @@ Second round
 ECO 1, epoch hold
 -----------------
 
-We worked the epoch hold of release 1.1 cycle by cycle through the patched RTL and the
+The epoch hold of release 1.1 was worked cycle by cycle through the patched RTL and the
 specification. *T* is the cycle in which an epoch sample reaches ``phase_meas``. The
 links' copy of the sample bus carries it in the same cycle, because both copies load
 from the bus on the same edge and take the same sample-path reset. The return sees it
@@ -328,9 +328,9 @@ cycles of MBIST, and an epoch in the measurement reset.
 ECO 2, irq from results_ready and ERRORS
 ----------------------------------------
 
-We worked the ``irq`` cases of release 1.2 through the patched RTL, the change request,
-the specification and the interface document, before the layout script was written,
-without having taken part in the change. Where a simulation could show a case, a probe
+The ``irq`` cases of release 1.2 were worked through the patched RTL, the change request,
+the specification and the interface document, before the layout script was written.
+Where a simulation could show a case, a probe
 bench outside the project drove it on the RTL. *S* is the SCK rise that toggles the
 SPI request of an access, and *P* the last cycle of a pass.
 
@@ -733,7 +733,7 @@ Four-link derivative
 
 The derivative's review was held while its first layout ran, from the plan, the floorplan
 scripts and the RTL: release 1.2's with the derivative's patch, ``NUM_LINKS`` at 4, seven
-macros, ``clk`` at 8.695 ns. Where a simulation could show a case, we used the derivative's
+macros, ``clk`` at 8.695 ns. Where a simulation could show a case, the review used the derivative's
 own run of the locked bench (``make derivative-ci``, twelve runs) and a probe bench of
 ``phase_meas`` outside the project. *T* is the cycle in which an epoch sample reaches
 ``phase_meas``, *P* the last cycle of its pass, and *c* the cycle in which a link takes the

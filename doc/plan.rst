@@ -685,7 +685,7 @@ Coupling between two bits of one word is found only in part, because all 64 bits
 word are written with the same value. The bit mask and write-through paths are not
 exercised, and stuck-open and data-retention faults are not targeted.
 
-We check that MBIST finds faults in the testbench's ``mbist_faults`` run, which plants
+The check that MBIST finds faults is in the testbench's ``mbist_faults`` run, which plants
 them in the macros' simulation models. Each macro gets a stuck-at cell (stuck-at-0 in
 three macros, stuck-at-1 in the other three) and an address-decoder fault in which a
 second address reaches the word of a first one and never its own, so one word answers

@@ -470,10 +470,13 @@ Mutants and proofs
   The derivative's bench file ``tb/derivative_tb.sv``, added after run M, catches the
   third; the other two change no pin in the twelve runs (run record "Release 3.0 run").
 * In releases 1.3 and 2.1 a fourth mutant survives, the loop unit's ``kept`` stuck at 1
-  (a link that leaves the active state keeps the dump in flight). It changes the pins
-  only when a link is disabled during its own loop update with the return on it, and
-  neither the locked bench nor ``tb/rates_tb.sv`` drives that case; it needs a better
-  test. The four-link draw does not hold it.
+  (a link that leaves the active state keeps the dump in flight). Every use of ``kept``
+  also asks that the link be active, so it changes the pins only when a link is
+  disabled and enabled again within one turn of the loop unit (45 ``clk`` cycles),
+  while two host writes lie at least 32 ``spi_sck`` periods (368 ``clk`` cycles at
+  115 MHz) apart. No host within the interface's SPI rate makes that case, so no test
+  at the pins catches it; this is reasoning from the RTL, not a proof run. The
+  four-link draw does not hold it.
 * At four links ``mbist_faults`` never faults link 3's dump SRAM, so a chip whose
   ``MBIST_STATUS`` bit 11 never sets would pass (design review D7). No test covers it.
 * The rtl check is not a full proof. 348 of 32,502 compare points, in the links' carrier

@@ -1,7 +1,7 @@
 First synthesis and the number of links
 =======================================
 
-We synthesized the whole chip at the slow corner against the 8.695 ns clock, with
+The whole chip was synthesized at the slow corner against the 8.695 ns clock, with
 registers kept by name, from the first complete RTL.
 
 ===========  =======  =========  ===================  ======================

@@ -44,7 +44,7 @@ router violations           0
 antenna violations          0
 ==========================  ==============================
 
-Metal densities of the final GDS, measured by our own script over the seal ring, are
+Metal densities of the final GDS, measured by the project's own script over the seal ring, are
 Activ 37.6%, GatPoly 16.5%, Metal1 40.1%, Metal2 34.3%, Metal3 47.9%, Metal4 50.7%,
 Metal5 54.3%, TopMetal1 49.5% and TopMetal2 37.7%. The kit's density deck is judged
 by the sign-off DRC run.

@@ -110,7 +110,7 @@ Not run or open
   with the fill shape rules M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h, AFil.g and GFil.g
   broken. Two of the six extra decks finished with no error; the main deck and the other
   extras had not finished when this record was written. The later fill measures Metal1
-  at 40.1%, GatPoly at 16.5% and Metal2 at 34.3% by our own script, so Metal2 is still
+  at 40.1%, GatPoly at 16.5% and Metal2 at 34.3% by the project's own script, so Metal2 is still
   short; no deck has judged it.
 * The rtl check, repeated on run B's layout after the scan entry was added
   (``build/signoff/rtl2``), passes; 345 of its 32,502 compare points rest on 20,000

@@ -5,7 +5,7 @@ Verification of releases 1.2 and 3.0 found two faults in how the links and the r
 take their rates, a DAC pad on the north midline, and a crossing reason that does not
 hold when the chip reset ends in mid-frame. The rate faults need new registers in the
 links, the loop unit and the return generator, and the spare sets of releases 1.0 to 1.2
-hold no flip-flop, so we laid out every configuration anew from synthesis: three links
+hold no flip-flop, so every configuration was laid out anew from synthesis: three links
 at 115 MHz (release 1.3, ``xpdr``), the 125 MHz grade (release 2.1, ``xpdr_125``) and the
 four-link derivative (release 3.1, ``xpdr_4link``). This record covers the mends, the
 layout trials and the sign-off runs on the project's build.
@@ -174,8 +174,8 @@ on ``xpdr_4link``) ran beside them at the start. ``make front``, ``grade-front``
 Run N's record rewrote the ``xpdr`` rows of ``runs/signoff.csv``, and run O's the
 ``xpdr_125`` rows. The survivors are the three of release 1.2 (the scan tail, the age
 counter, the pass flag of the capture) and, at three links, the loop unit's ``kept``
-stuck at 1, which shows only when a link is disabled during its own loop update; no
-test drives that yet. At four links the survivors are run M's less link 1's dump
+stuck at 1, which no test at the pins can reach (run record "Whole sign-off of releases
+1.3, 2.1 and 3.1" gives the reason). At four links the survivors are run M's less link 1's dump
 request, which ``tb/derivative_tb.sv`` catches.
 
 CI (``.ci/run`` on a clean clone of commit 0089748 with an empty HOME) passed in 1,458 s
