@@ -4,8 +4,9 @@ Whole sign-off of releases 1.3, 2.1 and 3.1
 Run record "Releases 1.3, 2.1 and 3.1" signed off releases 1.3 and 2.1 on the project's
 build and left release 3.1's DRC, LVS, drop, power, gatesim and rtl checks, the project's
 own scripts and one whole ``make signoff`` on a clean checkout to be done. This record
-covers that run (run Q), the sign-off command's ``tool:`` row tried again, and the
-``kept`` mutant that survives at three links.
+covers that make run, whose sign-off runs are Q (``xpdr_4link``), R (``xpdr_125``) and S
+(``xpdr``), the sign-off command's ``tool:`` row tried again, and the ``kept`` mutant
+that survives at three links.
 
 Layouts from a clean checkout
 -----------------------------
@@ -46,3 +47,55 @@ that the mutant shows when a link is disabled during its own loop update; disabl
 alone changes nothing, as ``ours`` and ``write`` also ask for the link to be active.
 
 The mutant stays a survivor; the draw's bars (26 of 30 and 14 of 20) are met without it.
+
+Run Q, release 3.1
+------------------
+
+``scripts/signoff_schedule.py`` started the derivative's run first and alone (``signoff
+run signoff/xpdr_4link.toml -j 5 --record``), from 15:48 to 18:09 (141 min, at most
+24,062 MB), beside the stricter antenna deck on the derivative's and the grade's GDS::
+
+    SIGNOFF OPEN xpdr_4link (not signed off): 28 passed; open: electrical; not applicable:
+                 frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run Q
+     - run P and front (same layout)
+   * - setup, worst of 60 items
+     - +0.474 ns (func and mbist, slow corner)
+     - +0.474 ns
+   * - hold
+     - +0.121 ns (fast corner)
+     - +0.121 ns
+   * - electrical
+     - open, the ``spi_miso`` row alone (19 of 28 items; the nine open are that pin)
+     - the same
+   * - power on the virus workload
+     - 38.22 mW (clock 9.23, pads 10.24)
+     - not run
+   * - drop, sign-off's own at virus power
+     - 0.280% (3.36 mV), ``ir`` 2 of 2
+     - not run
+   * - DRC, LVS
+     - 0 markers (3 of 3 items), 25 of 25
+     - not run
+   * - gatesim, rtl, equiv
+     - 24 of 24, 7 of 7, 6 of 6
+     - not run
+   * - mutants (all, control)
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - coverage (lines, branches)
+     - 99.6%, 99.1%
+     - 99.6%, 99.1%
+   * - synthesized cells (sign-off's count)
+     - 68,351
+     - 
+
+The survivors are the scan tail at the DAC mux (18), the age counter's test (94) and
+saturation (107) and ``last_link[0]`` inverted (95), as in run M and run P's front
+checks. Run Q's ``--record`` rewrote the ``xpdr_4link`` rows of ``runs/signoff.csv``,
+which until then held run M's figures of release 3.0 (setup +0.616 ns, 39.06 mW).

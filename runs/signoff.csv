@@ -40,19 +40,19 @@ xpdr_4link,bench_score_cycles_per_link,256
 xpdr_4link,bench_score_fill_cycles,48
 xpdr_4link,bench_turnaround_adc_cycles,15
 xpdr_4link,bench_workload_cycles,49825
-xpdr_4link,cell_area_um2,1.57151e+06
+xpdr_4link,cell_area_um2,1.5715e+06
 xpdr_4link,core_area_um2,4.05785e+06
 xpdr_4link,die_area_um2,7.49275e+06
-xpdr_4link,excepted_endpoints,21356
+xpdr_4link,excepted_endpoints,21294
 xpdr_4link,exceptions,25
-xpdr_4link,hold_slack_ns,0.121664
+xpdr_4link,hold_slack_ns,0.121471
 xpdr_4link,max_delays_ns,90.39
 xpdr_4link,period_ns,8.695
-xpdr_4link,power_mw,39.0597
-xpdr_4link,setup_slack_ns,0.616402
-xpdr_4link,synth_cells,68760
-xpdr_4link,timed_endpoints,108762
-xpdr_4link,wire_length_um,7.03161e+06
+xpdr_4link,power_mw,38.2153
+xpdr_4link,setup_slack_ns,0.47351
+xpdr_4link,synth_cells,68351
+xpdr_4link,timed_endpoints,108483
+xpdr_4link,wire_length_um,6.86966e+06
 xpdr_eco1,bench_loop_latency_cycles,26
 xpdr_eco1,bench_score_cycles_per_link,256
 xpdr_eco1,bench_score_fill_cycles,48
