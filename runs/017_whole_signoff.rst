@@ -99,3 +99,18 @@ The survivors are the scan tail at the DAC mux (18), the age counter's test (94)
 saturation (107) and ``last_link[0]`` inverted (95), as in run M and run P's front
 checks. Run Q's ``--record`` rewrote the ``xpdr_4link`` rows of ``runs/signoff.csv``,
 which until then held run M's figures of release 3.0 (setup +0.616 ns, 39.06 mW).
+
+Run R, release 2.1
+------------------
+
+The grade's run started when run Q ended (18:09) and ended at 20:07 (118 min, at most
+20,653 MB)::
+
+    SIGNOFF OPEN xpdr_125 (not signed off): 28 passed; open: electrical; not applicable:
+                 frozen, rebuilt, levels, faults, record
+
+Its figures equal run O's on the same layout: setup +0.206 ns and hold +0.138 ns at
+8.0 ns, 37.53 mW, the sign-off's own drop 0.245% (2.94 mV), DRC 0 (3 of 3), LVS 25 of
+25, gatesim 24 of 24, rtl 7 of 7, mutants 28 of 30 and 18 of 20 (survivors 17, 18, 94
+and 107), coverage 99.8% and 99.6%, 56,821 synthesized cells by the sign-off's count.
+Its ``--record`` left the ``xpdr_125`` rows of ``runs/signoff.csv`` unchanged.
