@@ -114,3 +114,40 @@ Its figures equal run O's on the same layout: setup +0.206 ns and hold +0.138 ns
 25, gatesim 24 of 24, rtl 7 of 7, mutants 28 of 30 and 18 of 20 (survivors 17, 18, 94
 and 107), coverage 99.8% and 99.6%, 56,821 synthesized cells by the sign-off's count.
 Its ``--record`` left the ``xpdr_125`` rows of ``runs/signoff.csv`` unchanged.
+
+Run S, release 1.3
+------------------
+
+The three-link run started at 18:27, once run R's DRC had begun, and ended at 20:35
+(128 min, at most 19,825 MB)::
+
+    SIGNOFF OPEN xpdr (not signed off): 28 passed; open: electrical; not applicable:
+                 frozen, rebuilt, levels, faults, record
+
+Its figures equal run N's on the same layout: setup +0.624 ns and hold +0.124 ns at
+8.695 ns, 36.15 mW, the sign-off's own drop 0.238% (2.85 mV), DRC 0 (3 of 3), LVS 25 of
+25, crossings 15 of 15, gatesim 24 of 24, rtl 7 of 7, mutants 28 of 30 and 18 of 20
+(survivors 17, 18, 94 and 107), coverage 99.6% and 99.1%, 55,553 synthesized cells by
+the sign-off's count. Its ``--record`` left the ``xpdr`` rows of ``runs/signoff.csv``
+unchanged. The scheduler ended with "3 of 3 runs ended in SIGNOFF PASS or SIGNOFF OPEN".
+
+The project's scripts, derivative
+---------------------------------
+
+After the three runs, ``make signoff-scripts-xpdr_4link`` ran on the derivative's final
+netlist and run Q's files, and every target in it passed or rejected its bad case:
+
+* ``scan-sim``: 20 chains shifted, 0 failed; ``xcheck`` 7 of 7 in each netlist run, and
+  ``xcheck-case`` rejects both bad inputs; ``scan-irq-case`` rejects the swapped gate.
+* ``ir-report`` at 1.25 times run Q's power: VDD 0.350% (4.20 mV), VSS 0.344%, worst of
+  2,722 clock cells 0.350%, against 2% and 1.5%.
+* ``closure`` and ``corner-timing`` (six mode and corner sessions each) wrote their
+  summaries; ``derivative-check-floorplan`` passed all checks with the new north order.
+* ``derivative-equiv``: EQUIVALENT, the final netlist against the RTL.
+* ``derivative-irq-arrivals``: spread 0.961 ns at slow and 0.604 ns at fast (0.964 and
+  0.618 with the skew between the sources).
+* ``derivative-mbist-enable``: worst slack 11.104 ns at slow and 14.920 ns at fast.
+* ``derivative-timing-bar-case``, ``derivative-regions`` with its case,
+  ``derivative-bench-r12``, ``derivative-bench-case``, ``derivative-bist-enable-case``,
+  ``derivative-held-nets-case``, ``rates-bench`` at four links (init_write and
+  apply_reset, BENCH PASS) and ``irq-arrivals-case`` passed.
