@@ -61,11 +61,12 @@ Sign-off runs N (release 1.3) and O (release 2.1) were whole ``signoff run --rec
 runs on the project's build of commit 4758ee4, side by side. Both ended SIGNOFF OPEN with
 28 checks passed and ``electrical`` open on the ``spi_miso`` ``tool:`` row alone: setup
 +0.624 and +0.206 ns, hold +0.124 and +0.138 ns, 36.15 and 37.53 mW, drop at 1.25 times
-that power at most 0.297% and 0.307%, DRC 0 and LVS 25 of 25. Release 3.1 was judged in
-part (run P: setup +0.474 ns, hold +0.121 ns, crossings, electrical open on the same row
-alone; lock, design, bench, coverage and mutants on its sources). No whole ``make
-signoff`` on a clean checkout and no release run were made (run record "Releases 1.3,
-2.1 and 3.1", Not run).
+that power at most 0.297% and 0.307%, DRC 0 and LVS 25 of 25. One whole ``make signoff``
+on a clean checkout of commit c6ad194 then rebuilt the same three layouts and judged
+them again: run Q (release 3.1) ended SIGNOFF OPEN on the same row alone, 28 checks
+passed (setup +0.474 ns, hold +0.121 ns, 38.22 mW, drop at 1.25 times that power 0.350%,
+DRC 0, LVS 25 of 25), and runs R and S repeated runs O and N with the same figures (run
+record "Whole sign-off of releases 1.3, 2.1 and 3.1"). No release run was made.
 
 Release 3.0, the four-link derivative
 -------------------------------------
