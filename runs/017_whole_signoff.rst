@@ -151,3 +151,45 @@ netlist and run Q's files, and every target in it passed or rejected its bad cas
   ``derivative-bench-r12``, ``derivative-bench-case``, ``derivative-bist-enable-case``,
   ``derivative-held-nets-case``, ``rates-bench`` at four links (init_write and
   apply_reset, BENCH PASS) and ``irq-arrivals-case`` passed.
+
+The project's scripts, grade and release 1.3
+--------------------------------------------
+
+``make signoff-scripts-xpdr_125`` passed as the derivative's did: scan shift 20 of 20,
+``xcheck`` 7 of 7 on the RTL and the netlist with its case, drop at 1.25 times run R's
+power VDD 0.307% and VSS 0.306% (2,108 clock cells, worst 0.307%), ``grade-equiv``
+EQUIVALENT, irq spread 1.089 ns at slow and 0.657 ns at fast, the grade's benches at
+8.695 ns and 8.3 ns, the MBIST enable report, ``rates-bench`` at 8.0 ns and every case.
+
+``make signoff-scripts-xpdr`` stopped at ``corner-timing``: the flow's own timing of the
+final layout gave the func and mbist modes' slow-corner setup 32.2 ps below run S's
+(+0.5916 against +0.6238 ns), over the 25 ps that the target allows without a named
+cause, and ``flow/xpdr/corner_causes.tsv`` named none. Both reports time the same worst
+path, from the phase difference's ``step[0]`` to the results SRAM's ``A_DIN[37]``: in
+the flow the clock reaches the launching flop 20.8 ps and the SRAM 18.1 ps earlier, and
+the data path takes 38.8 ps longer on a load within 0.1% of the sign-off's. That cause
+went into the table (168a58f) and the target was run again in the same clean checkout,
+with the rest of the three-link scripts and the last cases (``make signoff-scripts-xpdr``
+then ``ir-report-case check-backend-cases pad-load pad-load-case closure-case``, exit 0):
+scan shift 20 of 20, ``xcheck`` with its case, drop VDD 0.297% and VSS 0.273% at 1.25
+times run S's power, ``final-equiv`` EQUIVALENT, irq spread 0.896 ns at slow and 0.594 ns
+at fast, ``check-floorplan`` with its case, ``timing-bar-case``, ``held-nets-case``,
+``rates-bench`` and ``rates-bench-case``, and ``pad-load`` 69 of 69 pad corners.
+
+The check showed a second weakness. The grade's and the derivative's cause tables had
+let their corner timing pass with rows written for releases 2.0 and 3.0, which name
+other paths and figures: the target matches a row by mode, corner and check, not by
+path. Their rows were rewritten from the path reports of runs R and Q (7289123), which
+show the same pattern (the grade's worst flow path is 54.2 ps below the sign-off's
+timing of that path and 27.0 ps below the sign-off's own worst; the derivative's 33.0 ps
+on the same path), and ``make grade-corner-timing derivative-corner-timing`` passed
+again with them. In all three the flow's slack is the lower; where in the delay
+calculation or the nets' resistance the data path's extra delay comes from was not
+traced.
+
+Not run
+-------
+
+* No release run (``--release``); each would fail on the ``spi_miso`` row.
+* The make run was not one uninterrupted ``make signoff``: its three-link scripts were
+  run again after the cause row was committed, as above.
