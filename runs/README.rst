@@ -17,7 +17,9 @@ which wrote the ``xpdr_125`` rows (run record "125 MHz grade"). Run K wrote all 
 configurations' rows; those of releases 1.0 to 1.2 came out unchanged and those of
 ``xpdr_125`` new (run record "Release 2.0 run"). Run M wrote the ``xpdr_4link`` rows
 (run record "Release 3.0 run"). Runs N and O rewrote the ``xpdr`` and ``xpdr_125`` rows
-for releases 1.3 and 2.1 (run record "Releases 1.3, 2.1 and 3.1").
+for releases 1.3 and 2.1 (run record "Releases 1.3, 2.1 and 3.1"). Run Q rewrote the ``xpdr_4link``
+rows for release 3.1, and runs R and S left the others unchanged (run record "Whole
+sign-off of releases 1.3, 2.1 and 3.1").
 Its check ``record`` holds later runs to it.
 
 One row per run that reached a stage and decided something. Slacks are at the slow
@@ -494,3 +496,33 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - not run
      - 68,376 synthesized
      - die 7.49 mm2
+   * - sign-off run Q, release 3.1, clean checkout (`017 <017_whole_signoff.rst>`_)
+     - c6ad194
+     - whole ``make signoff SIGNOFF_FLAGS=--record``; SIGNOFF OPEN on electrical (``spi_miso``) alone, 28 passed
+     - +0.474
+     - 0
+     - +0.121
+     - 
+     - main, extra and density decks, 0
+     - 68,376 synthesized
+     - die 7.49 mm2
+   * - sign-off run R, release 2.1, clean checkout (`017 <017_whole_signoff.rst>`_)
+     - c6ad194
+     - the same make run; SIGNOFF OPEN on electrical (``spi_miso``) alone, 28 passed
+     - +0.206
+     - 0
+     - +0.138
+     - 
+     - main, extra and density decks, 0
+     - 56,845 synthesized
+     - die 6.53 mm2
+   * - sign-off run S, release 1.3, clean checkout (`017 <017_whole_signoff.rst>`_)
+     - c6ad194
+     - the same make run; SIGNOFF OPEN on electrical (``spi_miso``) alone, 28 passed
+     - +0.624
+     - 0
+     - +0.124
+     - 
+     - main, extra and density decks, 0
+     - 55,577 synthesized
+     - die 6.53 mm2
