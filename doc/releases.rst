@@ -425,9 +425,13 @@ Reference model and bench
   simulator never takes an edge late, so in simulation the chip has only been seen on
   the first candidate. The bench does not allow for a FIFO write taken one rise late,
   which can move both candidates one sample earlier.
-* The specification does not give the sample on which a ``CTRL`` write lands. At a
-  sample-path reset the bench therefore keeps the model's last 16 return states and
-  picks the one that the chip's DAC samples follow.
+* At a sample-path reset the bench does not stop the model's return on the sample that
+  the specification gives for the ``CTRL`` write (Sample numbering and the epoch). It
+  keeps the return's state after each sample from 16 before the end of the write's SPI
+  frame to two after it, runs each on the first 16 DAC samples after the release, and
+  takes the first one that the chip follows; it fails if none does. The sample on which
+  the return stops is therefore not checked, and where two states give the same DAC
+  samples the bench does not tell them apart.
 * The bench's ``irq_sources`` run (release 1.2) judges ``irq`` every cycle only in its
   internal-epoch sections, not in the PPS sections, and the two FIFO error bits only
   within 40 cycles. ``adc_overflow`` can't be set alone from the pins, because the DAC
