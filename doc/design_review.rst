@@ -54,7 +54,8 @@ First round
      - medium
      - During a pass, host reads of candidate SRAMs return zero with a busy flag and
        writes are dropped with a sticky error; on the dump and results SRAMs the unit
-       wins and the host waits at most two cycles.
+       wins, and the host waits at most two cycles at a dump SRAM and three at the
+       results SRAM (D8).
      - ``host_collisions``, both orders, every SRAM.
    * - R5
      - Counting the pipeline fill into the scoring figure makes 256 cycles per link
