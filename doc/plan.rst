@@ -854,11 +854,12 @@ and gains the NOR input, and the tie nets of the two sets are routed anew, with 
 new nets. These 14 nets are the change, and the router may move a few neighbours on
 Metal2 to Metal4 to make room, so the ECO allows up to 20 rerouted nets. The spare sets
 hold no flip-flop, so the OR has no register of its own, and a change that needs a
-register can't be made in metal alone in this chip.
+register can't be made in metal alone in releases 1.0 to 1.2.
 
-125 MHz grade. The grade's layout carries its own 40 spare sets, with the names and
-points given above, and each set also holds a ``sg13g2_dfrbpq_1``, so a later change
-that needs a register can be made in metal. The sets are placed by the route stage
+Releases 1.3, 2.1 and 3.1. Each layout carries its own 40 spare sets, with the names and
+points given above (at four links in the bands of links 0 to 2 only), and each set also
+holds a ``sg13g2_dfrbpq_1``, so a later change that needs a register can be made in
+metal. The sets are placed by the route stage
 after the clock tree is built and before any wire. Every cell starts at its set's
 point, and the legaliser then moves the spares alone onto free sites while every other
 cell is locked, so the tree and the scan chains stay as they were. The spares are
