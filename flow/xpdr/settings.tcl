@@ -55,7 +55,10 @@ set ::supply_top_layer TopMetal2
 
 # POWER GRID
 set ::ring_width 10.0
-set ::ring_spacing 3.0
+# Ring spacing on TopMetal1 and on TopMetal2. The kit's rule TM2.bR sets 5.0 um between
+# TopMetal2 lines when one is wider than 5.0 um over a run of more than 50 um, which the
+# ring's 10 um lines are along each edge.
+set ::ring_spacing {3.0 5.0}
 set ::ring_offset 6.0
 set ::rail_width 0.44
 set ::strap_width 2.2
