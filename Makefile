@@ -279,7 +279,7 @@ rates-bench-case: tables
 	@echo "rates-bench-case: both runs fail on the unmended RTL, as they must"
 
 ci: front flow-ci equiv early pad-load pad-load-case rates-bench rates-bench-case grade-ci grade-bench-case \
-  derivative-ci derivative-check-floorplan derivative-early signoff-schedule-case
+  derivative-ci derivative-check-floorplan derivative-early signoff-schedule-case topmetal2-spacing-case
 	@echo "ci: passed"
 
 # SIMULATIONS
@@ -551,7 +551,7 @@ signoff: signoff-schedule-case $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_NEE
 	  else tail -5 $(SIGNOFF_OUT)/antenna_strict.log; echo "signoff: the stricter antenna deck failed"; status=1; fi; fi; \
 	exit $$status
 	@for config in $(SIGNOFF_CONFIGS); do $(MAKE) signoff-scripts-$$config || exit 1; done
-	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case
+	$(MAKE) ir-report-case check-backend-cases pad-load pad-load-case closure-case topmetal2-spacing-case
 
 # The scheduler must reject a run that ends in SIGNOFF FAIL, one killed before its
 # verdict, one killed after it and one that ran only some checks, and must give up when
@@ -605,6 +605,7 @@ signoff-scripts-xpdr:
 	$(MAKE) final-equiv irq-arrivals corner-timing timing-bar-case held-nets-case
 	$(MAKE) rates-bench rates-bench-case
 	$(MAKE) irq-arrivals-case
+	$(MAKE) topmetal2-spacing
 
 # The grade keeps its own clk and MBIST constraints in the closure report.
 signoff-scripts-xpdr_125:
@@ -620,6 +621,7 @@ signoff-scripts-xpdr_125:
 	$(MAKE) grade-mbist-enable grade-mbist-enable-case grade-held-nets-case
 	$(MAKE) rates-bench RATES_SOURCE=$(GRADE_SRC) RATES_FLAGS=+period_ns=8.0 RATES_OUT=build/testsims/rates_125
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
+	$(MAKE) topmetal2-spacing TM2_FLOW=$(GRADE_FLOW) TM2_OUT=build/reports/topmetal2_125
 
 # The derivative keeps its own constraints in the closure report, like the grade.
 signoff-scripts-xpdr_4link:
@@ -636,6 +638,7 @@ signoff-scripts-xpdr_4link:
 	$(MAKE) derivative-mbist-enable derivative-mbist-enable-case derivative-held-nets-case
 	$(MAKE) rates-bench RATES_SOURCE=$(DERIVATIVE_SRC) RATES_OUT=build/testsims/rates_4link
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(DERIVATIVE_FLOW) IRQ_SIGNOFF=$(DERIVATIVE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr4link_func.sdc
+	$(MAKE) topmetal2-spacing TM2_FLOW=$(DERIVATIVE_FLOW) TM2_OUT=build/reports/topmetal2_4link
 
 # HAND-OFF FOLDER
 # Every view for chip integration in one folder, with a manifest of sizes and checksums.
@@ -934,6 +937,56 @@ antenna-markers-case:
 	@echo "antenna-markers-case: the marker rejected as it must be"
 
 .PHONY: grade-antenna-strict derivative-antenna-strict antenna-strict antenna-markers-case
+
+# TOPMETAL2 SPACING
+# The kit's rule TM2.bR: beside a TopMetal2 line wider than 5.0 um, no other TopMetal2
+# shape within 5.0 um over a parallel run of more than 50 um. The sign-off's decks leave it
+# out, and the kit's own deck, run on the case's 3.0 um pair with its recommended rules,
+# gives no marker, so scripts/topmetal2_spacing.drc checks each configuration's final GDS,
+# drawn metal and fill together, and fails on any marker. TM2_FLOW names the layout's
+# build folder.
+TM2_THREADS ?= 4
+TM2_FLOW ?= $(BUILD)
+TM2_OUT ?= build/reports/topmetal2
+TM2_CASE := build/topmetal2_case
+# $(1) GDS, $(2) top cell, $(3) report and log without their suffix
+TM2_RUN = klayout -b -r scripts/topmetal2_spacing.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3).lyrdb \
+  -rd threads=$(TM2_THREADS) > $(3).log 2>&1
+
+topmetal2-spacing:
+	@mkdir -p $(TM2_OUT)
+	@$(call TM2_RUN,$(TM2_FLOW)/final/$(DESIGN_TOP).gds,$(DESIGN_TOP),$(TM2_OUT)/topmetal2) || \
+	  { grep -E '^(topmetal2 spacing|TM2.bR marker|ERROR)' $(TM2_OUT)/topmetal2.log; \
+	    echo "topmetal2-spacing: $(TM2_FLOW)/final/$(DESIGN_TOP).gds failed, log in $(TM2_OUT)/topmetal2.log"; exit 1; }
+	@grep -E '^topmetal2 spacing' $(TM2_OUT)/topmetal2.log
+
+grade-topmetal2-spacing: grade-finish
+	$(MAKE) topmetal2-spacing TM2_FLOW=$(GRADE_FLOW) TM2_OUT=build/reports/topmetal2_125
+
+derivative-topmetal2-spacing: derivative-finish
+	$(MAKE) topmetal2-spacing TM2_FLOW=$(DERIVATIVE_FLOW) TM2_OUT=build/reports/topmetal2_4link
+
+# The check must fail on two 10 um lines 3.0 um apart, with one marker, pass them 5.0 um
+# apart, and fail on a layout with no line wider than 5.0 um.
+topmetal2-spacing-case:
+	@rm -rf $(TM2_CASE) && mkdir -p $(TM2_CASE)
+	@for case in bad:3.0:10.0 good:5.0:10.0 narrow:3.0:5.0; do set -- $$(echo $$case | tr : ' '); \
+	  klayout -b -r tests/cases/topmetal2/make_case.py -rd output=$(CURDIR)/$(TM2_CASE)/$$1.gds \
+	    -rd space=$$2 -rd width=$$3 || exit 1; done
+	@if $(call TM2_RUN,$(TM2_CASE)/bad.gds,tm2_case,$(TM2_CASE)/bad); then \
+	  echo "topmetal2-spacing-case: the 3.0 um pair passed"; exit 1; fi
+	@grep -q '^topmetal2 spacing: 2 wide parts, 1 markers' $(TM2_CASE)/bad.log && \
+	  grep -q '^TM2.bR marker at (100.00, 11.50)' $(TM2_CASE)/bad.log || \
+	  { tail -5 $(TM2_CASE)/bad.log; echo "topmetal2-spacing-case: the 3.0 um pair failed, but not on its marker"; exit 1; }
+	@$(call TM2_RUN,$(TM2_CASE)/good.gds,tm2_case,$(TM2_CASE)/good) || \
+	  { tail -5 $(TM2_CASE)/good.log; echo "topmetal2-spacing-case: the 5.0 um pair failed"; exit 1; }
+	@if $(call TM2_RUN,$(TM2_CASE)/narrow.gds,tm2_case,$(TM2_CASE)/narrow); then \
+	  echo "topmetal2-spacing-case: a layout with no wide line passed"; exit 1; fi
+	@grep -q 'no TopMetal2 line wider than 5.0 um' $(TM2_CASE)/narrow.log || \
+	  { tail -5 $(TM2_CASE)/narrow.log; echo "topmetal2-spacing-case: the narrow lines failed for another reason"; exit 1; }
+	@echo "topmetal2-spacing-case: the 3.0 um pair and the narrow lines rejected and the 5.0 um pair passed, as they must be"
+
+.PHONY: topmetal2-spacing grade-topmetal2-spacing derivative-topmetal2-spacing topmetal2-spacing-case
 
 # The closure report must reject a bound longer than the period inside clk on the
 # grade's layout, while the grade's 2 ns synchronizer bounds, which tighten, and the
