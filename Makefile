@@ -605,7 +605,6 @@ signoff-scripts-xpdr:
 	$(MAKE) final-equiv irq-arrivals corner-timing timing-bar-case held-nets-case
 	$(MAKE) rates-bench rates-bench-case
 	$(MAKE) irq-arrivals-case
-	$(MAKE) topmetal2-spacing
 
 # The grade keeps its own clk and MBIST constraints in the closure report.
 signoff-scripts-xpdr_125:
@@ -621,7 +620,6 @@ signoff-scripts-xpdr_125:
 	$(MAKE) grade-mbist-enable grade-mbist-enable-case grade-held-nets-case
 	$(MAKE) rates-bench RATES_SOURCE=$(GRADE_SRC) RATES_FLAGS=+period_ns=8.0 RATES_OUT=build/testsims/rates_125
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(GRADE_FLOW) IRQ_SIGNOFF=$(GRADE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr125_func.sdc
-	$(MAKE) topmetal2-spacing TM2_FLOW=$(GRADE_FLOW) TM2_OUT=build/reports/topmetal2_125
 
 # The derivative keeps its own constraints in the closure report, like the grade.
 signoff-scripts-xpdr_4link:
@@ -638,7 +636,6 @@ signoff-scripts-xpdr_4link:
 	$(MAKE) derivative-mbist-enable derivative-mbist-enable-case derivative-held-nets-case
 	$(MAKE) rates-bench RATES_SOURCE=$(DERIVATIVE_SRC) RATES_OUT=build/testsims/rates_4link
 	$(MAKE) irq-arrivals-case IRQ_BUILD=$(DERIVATIVE_FLOW) IRQ_SIGNOFF=$(DERIVATIVE_SIGNOFF_OUT) IRQ_SDC=constraints/xpdr4link_func.sdc
-	$(MAKE) topmetal2-spacing TM2_FLOW=$(DERIVATIVE_FLOW) TM2_OUT=build/reports/topmetal2_4link
 
 # HAND-OFF FOLDER
 # Every view for chip integration in one folder, with a manifest of sizes and checksums.
@@ -942,16 +939,17 @@ antenna-markers-case:
 # The kit's rule TM2.bR: beside a TopMetal2 line wider than 5.0 um, no other TopMetal2
 # shape within 5.0 um over a parallel run of more than 50 um. The sign-off's decks leave it
 # out, and the kit's own deck, run on the case's 3.0 um pair with its recommended rules,
-# gives no marker, so scripts/topmetal2_spacing.drc checks each configuration's final GDS,
-# drawn metal and fill together, and fails on any marker. TM2_FLOW names the layout's
-# build folder.
+# gives no marker, so scripts/topmetal2_spacing.drc checks it, drawn metal and fill
+# together. The sign-off runs it on each configuration's GDS as one of the project's own
+# decks (item own/topmetal2_spacing/TM2.bR); this target runs it alone on a final GDS and
+# fails on any marker. TM2_FLOW names the layout's build folder.
 TM2_THREADS ?= 4
 TM2_FLOW ?= $(BUILD)
 TM2_OUT ?= build/reports/topmetal2
 TM2_CASE := build/topmetal2_case
 # $(1) GDS, $(2) top cell, $(3) report and log without their suffix
 TM2_RUN = klayout -b -r scripts/topmetal2_spacing.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3).lyrdb \
-  -rd threads=$(TM2_THREADS) > $(3).log 2>&1
+  -rd threads=$(TM2_THREADS) > $(3).log 2>&1 && grep -q '^topmetal2 spacing: [0-9]* wide parts, 0 markers$$' $(3).log
 
 topmetal2-spacing:
 	@mkdir -p $(TM2_OUT)

@@ -3,10 +3,13 @@
 # run of more than 50.0 um. The sign-off's decks leave this rule out. Drawn metal and
 # fill are checked together, as the mask holds both.
 #
-# Run as: klayout -b -r topmetal2_spacing.drc -rd input=CHIP.gds -rd topcell=NAME
-#   -rd report=OUT.lyrdb -rd threads=N
-# Prints the count and each marker's centre, and fails on any marker, and on a layout
-# with no TopMetal2 line wider than 5.0 um, as no layout of the chip is without one.
+# The sign-off runs it as one of the project's own decks (its configurations' decks.own),
+# and make topmetal2-spacing runs it alone:
+#   klayout -b -r topmetal2_spacing.drc -rd input=CHIP.gds -rd topcell=NAME
+#     -rd report=OUT.lyrdb -rd threads=N
+# It writes each marker to the report and prints the count and each marker's centre. It
+# fails on a layout with no TopMetal2 line wider than 5.0 um, as no layout of the chip is
+# without one; the markers themselves fail the sign-off's item and the make target.
 
 SPACE = 5.0
 WIDE = 5.0
@@ -35,7 +38,4 @@ markers.each do |polygon|
 end
 if wide_count == 0
   raise "topmetal2 spacing: no TopMetal2 line wider than #{WIDE} um in #{$input}"
-end
-if count > 0
-  raise "topmetal2 spacing: #{count} markers of TM2.bR"
 end

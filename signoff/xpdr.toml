@@ -4,6 +4,10 @@ include = "signoff/xpdr.limits.toml"
 design = "$source/design.json"
 patience = 4
 
+# The project's own deck: the kit's rule TM2.bR (TopMetal2 space beside lines wider than
+# 5.0 um), which the kit's decks as the sign-off runs them leave out.
+decks.own = ["scripts/topmetal2_spacing.drc"]
+
 [vars]
 source = "build/src"
 final = "build/flow/final"
