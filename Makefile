@@ -937,10 +937,10 @@ antenna-markers-case:
 
 # TOPMETAL2 SPACING
 # The kit's rule TM2.bR: beside a TopMetal2 line wider than 5.0 um, no other TopMetal2
-# shape within 5.0 um over a parallel run of more than 50 um. The sign-off's decks leave it
-# out, and the kit's own deck, run on the case's 3.0 um pair with its recommended rules,
-# gives no marker, so scripts/topmetal2_spacing.drc checks it, drawn metal and fill
-# together. The sign-off runs it on each configuration's GDS as one of the project's own
+# shape within 5.0 um over a parallel run of more than 50 um. The kit's deck, which the
+# sign-off runs with its recommended rules, gives no marker of it on the case's 3.0 um pair
+# nor on release 1.3's ring, so scripts/topmetal2_spacing.drc checks it, drawn metal and
+# fill together. The sign-off runs it on each configuration's GDS as one of the project's own
 # decks (item own/topmetal2_spacing/TM2.bR); this target runs it alone on a final GDS and
 # fails on any marker. TM2_FLOW names the layout's build folder.
 TM2_THREADS ?= 4

@@ -1,7 +1,9 @@
 # TopMetal2 spacing beside wide lines, the kit's rule TM2.bR: where a TopMetal2 line is
 # wider than 5.0 um, no other TopMetal2 shape may come within 5.0 um of it over a parallel
-# run of more than 50.0 um. The sign-off's decks leave this rule out. Drawn metal and
-# fill are checked together, as the mask holds both.
+# run of more than 50.0 um. The kit's deck, which the sign-off runs with its recommended
+# rules, gives no marker of it on two 10 um lines 3.0 um apart, so this script checks it
+# in a one-layer space check. Drawn metal and fill are checked together, as the mask
+# holds both.
 #
 # The sign-off runs it as one of the project's own decks (its configurations' decks.own),
 # and make topmetal2-spacing runs it alone:

@@ -5,7 +5,7 @@ design = "$source/design.json"
 patience = 4
 
 # The project's own deck: the kit's rule TM2.bR (TopMetal2 space beside lines wider than
-# 5.0 um), which the kit's decks as the sign-off runs them leave out.
+# 5.0 um), of which the kit's deck finds no marker even where the rule is broken.
 decks.own = ["scripts/topmetal2_spacing.drc"]
 
 [vars]
