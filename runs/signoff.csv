@@ -13,7 +13,7 @@ xpdr,hold_slack_ns,0.124203
 xpdr,max_delays_ns,73
 xpdr,period_ns,8.695
 xpdr,power_mw,36.1529
-xpdr,setup_slack_ns,0.62383
+xpdr,setup_slack_ns,0.623829
 xpdr,synth_cells,55553
 xpdr,timed_endpoints,88543
 xpdr,wire_length_um,5.25789e+06
@@ -49,7 +49,7 @@ xpdr_4link,hold_slack_ns,0.121471
 xpdr_4link,max_delays_ns,90.39
 xpdr_4link,period_ns,8.695
 xpdr_4link,power_mw,38.2153
-xpdr_4link,setup_slack_ns,0.47351
+xpdr_4link,setup_slack_ns,0.473508
 xpdr_4link,synth_cells,68351
 xpdr_4link,timed_endpoints,108483
 xpdr_4link,wire_length_um,6.86966e+06
