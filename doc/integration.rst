@@ -6,21 +6,29 @@ test program. These notes give what they must provide and what they can rely on.
 registers and formats are in the Molfetta-XPDR interface, and behaviour is in the
 Molfetta-XPDR specification.
 
-These notes describe the three delivered releases. Each was laid out anew from
-synthesis at commit 4758ee4, and one whole ``make signoff`` on a clean checkout of
-commit c6ad194 judged all three (run record "Whole sign-off of releases 1.3, 2.1 and
-3.1"):
+These notes describe releases 1.4, 2.2 and 3.2, the three configurations as they build
+now. They are releases 1.3, 2.1 and 3.1 with the core ring's two TopMetal2 lines 5.0 um
+apart in place of 3.0 um, as the kit's rule TM2.bR asks (release history). Their cells,
+placement, signal and clock wiring and netlists are those of releases 1.3, 2.1 and 3.1
+(in the derivative ten hold buffers have swapped names in pairs); only the supply grid
+above Metal5 moved (run record "TopMetal2 ring"). So every figure
+below that names release 1.3, 2.1 or 3.1, or runs N, O, P, Q, R or S on their layouts,
+holds for release 1.4, 2.2 or 3.2. Sign-off runs T, U and V judged the new layouts:
 
-* release 1.3, three links at 115 MHz, judged by sign-off run S (run N gave the same
-  figures on the same layout);
-* release 2.1, the 125 MHz grade, judged by run R (run O gave the same figures), see
+* release 1.4, three links at 115 MHz, judged by run T (runs N and S judged release
+  1.3);
+* release 2.2, the 125 MHz grade, judged by run U (runs O and R judged release 2.1), see
   125 MHz grade (release 2.1) below;
-* release 3.1, the four-link derivative, judged by run Q, see Four-link derivative
-  (release 3.1) below.
+* release 3.2, the four-link derivative, judged by run V (run Q judged release 3.1), see
+  Four-link derivative (release 3.1) below.
 
-What these notes say without naming a release holds for release 1.3, and the grade and
-the derivative differ from it only where their sections say. All three have release
-1.2's function with the rate mends of release 1.3 (Function since release 1.0 below).
+Runs T, U and V gave the figures of runs S, R and Q: setup, hold and power equal to the
+last digit, and the same drop (run record "TopMetal2 ring").
+
+What these notes say without naming a release holds for releases 1.3 and 1.4, and the
+grade and the derivative differ from them only where their sections say. All have
+release 1.2's function with the rate mends of release 1.3 (Function since release 1.0
+below).
 
 Releases 1.0 to 3.0 are earlier layouts: release 1.0 is that of sign-off run F, releases
 1.1 and 1.2 are ECOs on its database, release 2.0 is the first 125 MHz grade and release
@@ -630,10 +638,12 @@ Supplies
 Positions are those of the pad table. Every supply pad must be bonded. The static drop
 analysis feeds VDD and VSS through all six of their pads, and finds a worst drop of
 0.297% on VDD and 0.273% on VSS at 1.25 times the virus power, and the same 0.297% at
-the worst of the 2,192 clock buffers, inverters and gates (``make ir-report`` on run S).
-The virus workload draws 36.15 mW (runs N and S). The clock's and the pads' shares were
-not read from those runs; in release 3.1 they are 9.23 mW and 10.24 mW of 38.22 mW
-(run Q). The pads' own current is not in the drop analysis, and
+the worst of the 2,192 clock buffers, inverters and gates (``make ir-report`` on run T,
+as on run S for release 1.3). The virus workload draws 36.15 mW, 8.93 mW of it in the
+clock and 10.80 mW in the pads (run T); in release 3.1 the shares are 9.23 mW and
+10.24 mW of 38.22 mW (run Q). The core ring's VDD and VSS lines are 10 um wide, 3.0 um
+apart on TopMetal1 and 5.0 um apart on TopMetal2 (releases 1.4, 2.2 and 3.2). The pads'
+own current is not in the drop analysis, and
 IOVDD and IOVSS were not analysed. The ADC (west) and DAC (east) edges each have
 their own IOVDD and IOVSS pair, because the 21 DAC outputs switch together at 16 mA.
 Neither the specification nor the sign-off sets an order in which the two supplies must

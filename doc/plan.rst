@@ -856,7 +856,8 @@ Metal2 to Metal4 to make room, so the ECO allows up to 20 rerouted nets. The spa
 hold no flip-flop, so the OR has no register of its own, and a change that needs a
 register can't be made in metal alone in releases 1.0 to 1.2.
 
-Releases 1.3, 2.1 and 3.1. Each layout carries its own 40 spare sets, with the names and
+Releases 1.3 to 3.2 (1.3, 1.4, 2.1, 2.2, 3.1 and 3.2). Each layout carries its own 40
+spare sets, with the names and
 points given above (at four links in the bands of links 0 to 2 only), and each set also
 holds a ``sg13g2_dfrbpq_1``, so a later change that needs a register can be made in
 metal. The sets are placed by the route stage

@@ -1,8 +1,10 @@
 Release history
 ===============
 
-Releases 1.3, 2.1 and 3.1 are the three configurations laid out anew from the mended RTL:
-three links at 115 MHz, the 125 MHz grade and the four-link derivative. Releases 1.0 to
+Releases 1.4, 2.2 and 3.2 are the three configurations as they build now: three links at
+115 MHz, the 125 MHz grade and the four-link derivative. They are releases 1.3, 2.1 and
+3.1, the three configurations laid out anew from the mended RTL, with the core ring's
+TopMetal2 lines 5.0 um apart. Releases 1.0 to
 1.2 share one layout with ``clk`` at 115 MHz (8.695 ns). Release 1.0 was laid out from
 the RTL frozen at commit 43e41e4, and releases 1.1 and 1.2 are ECOs on its database.
 Release 2.0 is the 125 MHz grade, the same function laid out anew at 8.0 ns. Release 3.0
@@ -29,6 +31,48 @@ beyond 10 pF (run record "Closure").
 
 A release lets no row stay open, so every release run so far has ended SIGNOFF FAIL on
 this item.
+
+Releases 1.4, 2.2 and 3.2
+-------------------------
+
+Releases 1.0 to 3.1 break the kit's rule TM2.bR: beside a TopMetal2 line wider than
+5.0 um, no other TopMetal2 shape may come within 5.0 um over a parallel run of more than
+50 um. The sign-off runs the kit's deck with this rule, but the deck gives no marker of
+it. The core ring's VDD and VSS lines are 10 um wide and stood 3.0 um apart on both of
+its layers, so along the south and north edges, where the ring runs on TopMetal2, the
+pair broke the rule over the core's whole width (``xpdr:drc:rule/TM2.bR``: 2 markers in
+release 1.3's ``xpdr_chip``, at x = 1276.80 um and y = 345.38 and 2213.68 um).
+
+* The ring takes a spacing per layer: 5.0 um on TopMetal2 and, as before, 3.0 um on
+  TopMetal1. The outer ring's TopMetal2 lines stand 2.0 um further out, and the ring's
+  TopMetal1 sides and the TopMetal1 straps reach 2.0 um further to meet them.
+* Each configuration was laid out again from synthesis. Against a layout of the same
+  sources with the old spacing, the final DEF differs in the supply nets' TopMetal1 and
+  TopMetal2 shapes, the TopVia2 vias on them, and the TopMetal2 spacing of the clock
+  tree's non-default rule (2.75 um in place of 2.78 um; no clock wire lies on
+  TopMetal2). In the derivative five pairs of hold buffers that the route stage's repair
+  inserts, with their output nets, have also swapped names. Cells, placement and signal
+  and clock wiring are the same, so what the section on releases 1.3, 2.1 and 3.1 says
+  holds for releases 1.4, 2.2 and 3.2 but the sign-off runs that judged them (run record
+  "TopMetal2 ring").
+* ``scripts/topmetal2_spacing.drc`` checks the rule on drawn TopMetal2 and its fill. The
+  kit's own deck, with its recommended rules, gives no marker on release 1.3's layout nor
+  on two 10 um lines 3.0 um apart. Each configuration's sign-off runs the script as the
+  project's own deck (item ``own/topmetal2_spacing/TM2.bR``); ``make topmetal2-spacing``
+  runs it alone, and ``make topmetal2-spacing-case``, in CI, sees it reject the 3.0 um
+  pair and a layout without wide lines and pass the pair at 5.0 um. On the layouts of
+  releases 1.3, 2.1 and 3.1, rebuilt at commit d64ed9e, it finds two markers in each,
+  at the gaps' centres on the south and north edges, and the sign-off's drc with it
+  failed on release 1.3's; on releases 1.4, 2.2 and 3.2 it finds none.
+
+Sign-off runs T (release 1.4) and U (release 2.2) ran side by side on the project's
+build, each a whole ``signoff run --record``, and run V (release 3.2) after them. Each
+ended SIGNOFF OPEN with 28 checks passed and ``electrical`` open on the ``spi_miso``
+``tool:`` row alone, its drc 4 of 4 with the project's deck: setup +0.624, +0.206 and
++0.474 ns, hold +0.124, +0.138 and +0.121 ns, and 36.15, 37.53 and 38.22 mW. Their drops
+at 1.25 times that power are those of releases 1.3, 2.1 and 3.1 (0.297%, 0.307% and
+0.350% at most). The project's scripts passed on each layout. No whole ``make signoff``
+and no release run was made.
 
 Releases 1.3, 2.1 and 3.1
 -------------------------
@@ -342,6 +386,10 @@ the placed design, and checks the board load on every output pad against its tab
   derivative-early``).
 * It shows the sign-off scheduler rejecting failed runs and a run with no memory for its
   own peak (``make signoff-schedule-case``).
+* It shows the project's TopMetal2 spacing deck (``scripts/topmetal2_spacing.drc``, the
+  kit's rule TM2.bR) rejecting two 10 um lines 3.0 um apart and a layout with no line
+  wider than 5.0 um, and passing the lines 5.0 um apart (``make
+  topmetal2-spacing-case``).
 
 ``make source`` writes the copy of the sources that the three-link configuration reads:
 the RTL as it stands, with ECO 1's and ECO 2's locked bench patches on the bench and the
@@ -354,8 +402,9 @@ three. ``scripts/signoff_schedule.py`` then starts one sign-off run for each on 
 cores, at most two at a time. The next run starts once every running run has begun its
 DRC and the memory available holds that configuration's own peak
 (``SIGNOFF_PEAK_<level>``) beside what the running runs may still grow to. The two
-three-link runs fit side by side, and the derivative's runs alone. The target fails
-unless every run ends in SIGNOFF PASS or SIGNOFF OPEN.
+three-link runs fit side by side, and the derivative's runs alone. Each run's drc also
+runs the project's TopMetal2 spacing deck, named in the configurations' ``decks.own``.
+The target fails unless every run ends in SIGNOFF PASS or SIGNOFF OPEN.
 
 The project's own scripts then run on each layout with their bad cases:
 
@@ -385,6 +434,9 @@ Other targets:
 
 * ``make place``, ``finish``, ``views``, ``final-equiv``, ``scan-sim``, ``xcheck`` and
   ``ir-report``
+* ``make topmetal2-spacing`` (the TopMetal2 spacing deck alone on a final GDS,
+  ``TM2_FLOW`` naming its build folder), ``grade-topmetal2-spacing`` and
+  ``derivative-topmetal2-spacing``
 * ``make picture`` (the placed chip, coloured by unit) and ``picture-final``
 * for the 125 MHz grade, ``make grade-<stage>`` (``synth`` to ``finish``, and
   ``views``), ``grade-equiv``, ``grade-front``, ``grade-bench-115``, ``grade-bench-83``,
@@ -494,6 +546,17 @@ Mutants and proofs
 Layout and timing
 ~~~~~~~~~~~~~~~~~
 
+* Releases 1.0 to 3.1 break the kit's rule TM2.bR (``xpdr:drc:rule/TM2.bR``): along the
+  ring's south and north edges its two 10 um TopMetal2 lines stand 3.0 um apart over the
+  core's width, where the rule asks 5.0 um. The project's deck finds 2 markers in each of
+  releases 1.3, 2.1 and 3.1, rebuilt at commit d64ed9e; releases 1.0 to 3.0 have the same
+  ring by their flow settings and were not checked. Releases 1.4, 2.2 and 3.2 mend it.
+* The kit's deck, which the sign-off runs with its recommended rules, gives no marker of
+  TM2.bR even on two 10 um lines 3.0 um apart, so only the project's deck
+  (``scripts/topmetal2_spacing.drc``) judges that rule. The sign-off runs it as the
+  project's own deck, and its drc failed on release 1.3's layout with the two markers
+  (run record "TopMetal2 ring"). Whether the kit's deck misses other rules in the same
+  way was not checked.
 * The ``clk`` trunk is held where the flow places it, but the tree builder still puts a
   root buffer of its own beside the first trunk buffer, one stage that does nothing
   (run F). The branches from the core's centre are the tree builder's own.

@@ -19,7 +19,9 @@ configurations' rows; those of releases 1.0 to 1.2 came out unchanged and those 
 (run record "Release 3.0 run"). Runs N and O rewrote the ``xpdr`` and ``xpdr_125`` rows
 for releases 1.3 and 2.1 (run record "Releases 1.3, 2.1 and 3.1"). Run Q rewrote the ``xpdr_4link``
 rows for release 3.1, and runs R and S left the others unchanged (run record "Whole
-sign-off of releases 1.3, 2.1 and 3.1").
+sign-off of releases 1.3, 2.1 and 3.1"). Runs T, U and V (releases 1.4, 2.2 and 3.2)
+wrote all three configurations' rows again, ``setup_slack_ns`` of ``xpdr`` and
+``xpdr_4link`` with one digit more and the rest unchanged (run record "TopMetal2 ring").
 Its check ``record`` holds later runs to it.
 
 One row per run that reached a stage and decided something. Slacks are at the slow
@@ -526,3 +528,33 @@ Cells count every instance in the layout, pads and fillers of the ring included.
      - main, extra and density decks, 0
      - 55,577 synthesized
      - die 6.53 mm2
+   * - sign-off run T, release 1.4, project's build (`018 <018_topmetal2_ring.rst>`_)
+     - 1d363d6
+     - ``signoff run --record``; SIGNOFF OPEN on electrical (``spi_miso``) alone, 28 passed
+     - +0.624
+     - 0
+     - +0.124
+     - 
+     - main, extra and density decks and the project's TopMetal2 deck, 0
+     - 55,577 synthesized
+     - die 6.53 mm2
+   * - sign-off run U, release 2.2, project's build (`018 <018_topmetal2_ring.rst>`_)
+     - 1d363d6
+     - ``signoff run --record`` beside run T; SIGNOFF OPEN on electrical (``spi_miso``) alone, 28 passed
+     - +0.206
+     - 0
+     - +0.138
+     - 
+     - main, extra and density decks and the project's TopMetal2 deck, 0
+     - 56,845 synthesized
+     - die 6.53 mm2
+   * - sign-off run V, release 3.2, project's build (`018 <018_topmetal2_ring.rst>`_)
+     - 1d363d6
+     - ``signoff run --record``; SIGNOFF OPEN on electrical (``spi_miso``) alone, 28 passed
+     - +0.474
+     - 0
+     - +0.121
+     - 
+     - main, extra and density decks and the project's TopMetal2 deck, 0
+     - 68,376 synthesized
+     - die 7.49 mm2
